@@ -1,0 +1,89 @@
+==============================================================================
+design_review.rst
+Findings of the plan reviews and their disposition
+==============================================================================
+
+1 Scope
+=======
+
+The plan was reviewed twice against the requirements, each time by readers
+who had no part in it. They worked concrete cases through the plan and kept
+only faults that they could show. The tables below give each failing case,
+its severity, the fix or the reason for none, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test=`` argument.
+
+2 First review
+==============
+
+The first review found the cases below.
+
+====  ======================================  ========  ==================================  ==========================
+Item  Failing case                            Severity  Fix                                 Covered by
+====  ======================================  ========  ==================================  ==========================
+R1    A VOQ emptied by a grant is requested   high      The tile clears the VOQ when it     ``packets``, ``random``
+      again from stale state, and a new                 grants its last cell; the link
+      packet's first cell is sent in a                  layer re-reports it only if cells
+      stale grant                                       remain
+R2    A lower-class request that loses to a   medium    An input refused by a higher class  ``classes``
+      higher class never moves its pointer,             moves its pointer one past that
+      so its other outputs idle                         output
+R3    Ageing marks fairly served inputs, and  medium    The aged bit clears on a grant; a   ``ageing``
+      the aged bit outlives its grant                   sweep takes 67 slots; ages follow
+                                                        refusals (see S4)
+R4    A synchronous reset misses flops        high      A reset forces every clock gate     ``resets``, four-state
+      behind closed clock gates                         open; the minimum length covers     reset check
+                                                        the whole chain
+R5    A core reset alone leaves the link      medium    ``status_ready`` and the rule to    ``resets``
+      layer unaware that VOQ state was lost             re-report every non-empty VOQ
+R6    A cleared VOQ keeps its held pair       medium    Hold only while the VOQ is          ``packets``
+      locked                                            non-empty and its head not last
+R7    Sixteen tile chains exceed 400 flops    medium    20 chains per tile at every class   floorplan and scan check
+      at three classes                                  setting, 20 at the top
+R8    The asynchronous assertion of one       low      Every consumer uses registers after  ``reset_axi``, crossing
+      reset reaches the other domain's                  the synchronizer (see S5)           check
+      handshake untimed
+R9    Idle and partial-load power miss 15%    high      Status data gated by valid, beat    power script on routed
+      and 35%                                           registers gated by flags, sweep     netlists
+                                                        stopped while idle, little SLVT
+R10   The grant output budget fails with a    medium    Clock ports at the centre of the    placed and routed timing
+      clock entering on the west edge                   south edge; tree from the centre    of the grant ports
+R11   Two SRAMs stacked do not fit a 65 um    medium    Side by side under column 3, the    floorplan script and its
+      spine                                             west one mirrored                   check
+R12   A bump array anchored at one corner     medium    Array centred with an even number   IR check at the top
+      leaves one rail short at the east end             of columns
+R13   Tile flops undercounted and no grant    medium    Grant copy kept in the tile; flops  synthesis count,
+      copy for the busy map                             counted at first synthesis          ``packets``
+====  ======================================  ========  ==================================  ==========================
+
+3 Second review
+===============
+
+The second review found the cases below. Each one held for the plan as it
+stood.
+
+====  ======================================  ========  ==================================  ==========================
+Item  Failing case                            Severity  Fix                                 Covered by
+====  ======================================  ========  ==================================  ==========================
+S1    A flow of one-cell packets in a single  high      The status registers drive the      ``packets`` (one-cell flow
+      VOQ is matched only every second slot,            tile's VOQ state directly, so an    answered at G+1)
+      because the link layer's answer to a              update at the ports in t8 is seen
+      grant arrives one stage too late                  by the next slot's request
+S2    A VOQ that runs empty in mid-packet     high      The link layer reports a VOQ only   ``packets``
+      releases its pair, so packets                     when its head packet is complete,
+      interleave at the output                          and clears it in mid-packet only
+                                                        to flush it
+S3    A tile that skips a grant or hold beat  medium    Every tile takes each grant beat    ``packets`` (input 8 and
+      arbitrates with an old busy map                   while any grant exists or its copy  outputs 0 and 1)
+                                                        is valid, and loads zeros when the
+                                                        beat is empty; busy is read from
+                                                        the hold beat only behind a valid
+                                                        copy
+S4    The sweep's age does not measure        medium    The tile keeps refused and granted  ``ageing``
+      waiting, so visits that see no                    bits per output since the last
+      request reset ages and fairly served              visit and sends the refusal mask;
+      inputs reach 15                                   ages follow it
+S5    The reset register after the            medium    Two registers follow each           ``reset_axi``
+      synchronizer can go metastable on the             synchronizer; the minimum reset
+      asynchronous assertion and split the              lengths count the extra stage
+      AXI handshake
+====  ======================================  ========  ==================================  ==========================

@@ -1,0 +1,261 @@
+==============================================================================
+spec.rst
+Packet-mode DRRM scheduler specification
+==============================================================================
+
+1 Function
+==========
+
+The scheduler matches the 64 inputs of a router fabric to its 64 outputs once
+every slot of 10 ``clk`` cycles. It runs single-iteration dual round-robin
+matching (DRRM) with exhaustive service. Each free input requests one
+eligible VOQ in round-robin order, each free output grants one requester, and
+a matched pair holds until the last cell of its packet has been granted.
+
+The number of scheduling classes is the parameter ``CLASSES`` (1 to 3) of
+both levels. Class 0 has strict priority over class 1, and class 1 over
+class 2. Class fields are two bits wide at every setting.
+
+The block is built as eight copies of one hardened tile (``sched_tile``) and
+a top level (``sched_top``). Tile k owns inputs and outputs 8k to 8k+7.
+
+1.1 State
+---------
+
+The state below defines the function. Pointers and ages count ports modulo
+64. Every item is cleared by the core reset.
+
+==================  ==========================================================
+State               Meaning
+==================  ==========================================================
+``ne[i][c][o]``     VOQ (i, o) of class c is non-empty
+``last[i][c][o]``   the head cell of that VOQ is the last of its packet
+``rptr[i][c]``      request pointer of input i in class c
+``gptr[o][c]``      grant pointer of output o in class c
+``hold[i]``         input i holds its match
+``busy[o]``         output o is held
+``copy[o]``         the last slot's grant of output o: valid, class, input
+``aged[o][c][i]``   input i is aged at output o in class c
+``refused[o][c][i]`` input i requested o in class c and lost since the last
+                    visit of o
+``granted[o][i]``   o granted i, in any class, since the last visit of o
+``age[c][o][i]``    4-bit age, held in class c's SRAM, row o
+==================  ==========================================================
+
+1.2 Matching in one slot
+------------------------
+
+**Request.** A free input (hold low) considers each VOQ eligible that is
+non-empty and whose output is not busy. It takes the lowest class with an
+eligible VOQ, and in that class the first eligible output at or after
+``rptr[i][c]``, counting upwards and wrapping. A held input sends no request.
+
+**Decode.** Each output collects the requests that name it, keeps only those
+of the lowest class present, and marks the kept requesters whose aged bit is
+set in that class.
+
+**Grant.** A busy output grants ``copy[o]`` again, with its class. A free
+output with requests grants the first aged requester at or after
+``gptr[o][c]`` if any requester is aged, else the first requester at or after
+``gptr[o][c]``. A new grant (not a re-grant) moves ``gptr[o][c]`` to one past
+the granted input. Every grant clears ``aged[o][c][i]`` for the granted
+input, sets ``granted[o][i]``, and sets ``refused[o][c][j]`` for every
+other requester j that was kept.
+
+**Accept.** Each input that was granted moves ``rptr[i][c]`` to one past the
+granted output. It holds if its VOQ is non-empty and the head cell is not
+last. If the VOQ is non-empty and the head cell is last, the tile clears
+``ne``. An input whose request was refused because its output granted a
+higher class (a lower class number) also moves ``rptr[i][c]`` one past that
+output. An input refused in its own class keeps its pointer.
+
+**Busy.** At the end of the slot ``busy[o]`` is set when ``copy[o]`` is valid
+and the granted input holds. ``copy`` is this slot's grant.
+
+Every grant is accepted, because each input requests one output at most, so a
+grant is a match. The outputs show it for one cycle.
+
+1.3 Ageing
+----------
+
+Each class has one SRAM of 64 rows of 256 bits. Row o holds a 4-bit age for
+each of the 64 inputs at output o. A sweep visits one row in each slot in
+which it runs. A full sweep takes 67 slots: rows 0 to 63 in order, then three
+slots without a visit. 67 is prime, so visits do not fall on the same phase
+of a round-robin rotation each time.
+
+At a visit of output o in class c, the tile that owns o sends the refusal
+mask ``refused[o][c] & ~granted[o]`` and then clears ``refused`` and
+``granted`` of o in every class. The top computes each input's new age:
+
+* zero if the mask bit is clear, or if this slot's grant of o names the
+  input in class c;
+* otherwise the old age plus one, saturating at 15.
+
+The new row is written back. The aged row is every input whose new age is at
+least ``AGE_LIMIT`` (none while ``AGE_LIMIT`` is 0). It replaces
+``aged[o][c]`` in the owning tile.
+
+So an input ages by one at each visit of o at which it has been refused at o
+since the last visit and not granted there. An input served at least once
+between visits returns to zero, and an input that stopped requesting does
+not age.
+
+After a core reset the SRAM content is unknown. The sweep first runs a
+clearing pass of 64 slots that writes zeros to rows 0 to 63 in turn and
+sends an aged row of zeros for each. No refusal mask is taken then.
+
+The sweep runs in a slot when any row of any class holds a non-zero age, or
+when a request has been seen in the last 67 slots. Otherwise it stops, with
+both SRAMs disabled, and continues from the same place when it runs again.
+
+1.4 Counters
+------------
+
+Each output has a 32-bit grant counter, which counts the slots in which the
+output showed a grant. The counters are read and cleared over AXI4-Lite.
+
+1.5 SRAM test
+-------------
+
+Writing ``BIST_CONTROL`` starts a March C- test of every SRAM, with words of
+all zeros and all ones: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
+down (r1, w0); up (r0). The test takes the SRAMs from the sweep at the next
+slot boundary and holds them until it ends. Each SRAM's fail bit is set on
+any read that differs from the expected word. Since the last element reads
+zeros, every age is zero at the end, and the sweep continues after it.
+
+2 Slot pipeline
+===============
+
+The request-grant loop is a fixed pipeline of ten phases, t0 to t9, which
+repeats every slot. Phases are counted alike in the top and the tiles.
+
+=====  =========  ===========================================================
+Phase  Where      Work, registered at the end of the phase
+=====  =========  ===========================================================
+t0     tile       request arbitration of each free input; the request beat
+                  is loaded into the tile's spine output register, with the
+                  destination-tile hit bits
+t1     top        spine column registers capture the request beat; the
+                  request hit flag of each tile is registered with it; the
+                  owning tile of a visited output loads the class 0 mask
+t2     tile       spine input register captures the request beat (gated by
+                  ``spine_request_hit``); top captures the class 0 mask;
+                  tile loads the class 1 mask
+t3     tile       decode and class select per output; request vectors,
+                  class and aged vectors registered; top captures the class
+                  1 mask; tile loads the class 2 mask and clears ``refused``
+                  and ``granted`` of the visited output
+t4     tile       grant per output; grant beat loaded into the spine output
+                  register; pointers, aged, refused and granted bits updated
+t5     top        spine column registers capture the grant beat; the grant
+                  any flag is registered with it
+t6     tile, top  tiles capture the grant beat into ``copy``; the east grant
+                  registers, the counters and the sweep sample it; the sweep
+                  reads the visited row of each SRAM
+t7     tile       accept: pointers, hold and ``ne`` updated; hold beat
+                  loaded into the spine output register; grant ports show
+                  the grant; the sweep writes the new row
+t8     top        spine column registers capture the hold beat; aged row of
+                  class 0 on the age bus
+t9     tile       ``busy`` formed from the hold beat at the spine inputs and
+                  ``copy``; aged row of class 1 on the age bus
+=====  =========  ===========================================================
+
+After a core reset, the first cycle in which ``status_ready`` is high is
+phase t0 of slot 0, and the phases advance by one each cycle from there.
+Slot 0 carries no grant, since updates accepted in it are seen from slot 1
+on. The sweep numbers slots from slot 0 as well.
+
+The aged row of class 2 is on the age bus in t0 of the next slot. A tile
+takes an aged row at the end of the cycle in which it is on the bus.
+
+The loop closes at t0 of the next slot, which sees this slot's matches. No
+stage can be added. A timing fix moves logic between stages or restructures
+it.
+
+The masks travel through the tile's spine output register and the column
+registers like the beats: a mask of class c is loaded by the tile at the end
+of t(1+c), captured by the column register at the end of t(2+c), and by the
+sweep at the end of t(3+c).
+
+2.1 Status path
+---------------
+
+The status registers at the top's west edge capture each port's update. They
+drive the tiles' status inputs directly, and the tile writes its VOQ state
+from them at the end of the next cycle. An update at the ports in cycle t8 of
+a slot is thus seen by the next slot's request arbitration.
+
+2.2 Beat gating
+---------------
+
+Each beat register captures only when its beat can hold something for it.
+A tile's spine input register captures the request beat only with
+``spine_request_hit``. Every tile loads ``copy`` in t6 when ``spine_grant_any`` is high or
+``copy`` holds a valid grant. It takes the grant beat when
+``spine_grant_any`` is high and zeros otherwise, so every tile's busy map
+stays exact, including tiles that no grant addresses, and a skipped grant
+beat never leaves old lanes on the bus to be read. The column
+registers capture the hold beat when the slot's grant beat held any grant.
+``busy`` is zero whenever ``copy`` holds no valid grant, whatever the spine
+carries.
+
+3 Clocks, resets and modes
+==========================
+
+============  ========  ========  ===========================================
+Clock         Port      Period    Notes
+============  ========  ========  ===========================================
+``core_clk``  ``clk``   952 ps    SS, 0.63 V, 100 C
+``axi_clk``   ``axi_clk`` 1904 ps divided by 2 outside, rising edges aligned
+                                  with ``core_clk``, timed as synchronous
+shift         both      10 ns     mode ``shift``, ``scan_en`` = 1
+============  ========  ========  ===========================================
+
+There are two modes, ``func`` and ``shift``. Uncertainty is 30 ps for setup
+and 8 ps for hold, and OCV is 5% in both modes.
+
+Each reset enters a synchronizer (asynchronous assertion, release after two
+flops). Two registers follow it, and the second gives the domain's reset, so
+that no running flop sees the asynchronous edge through a single stage. Every
+other flop uses that synchronous reset, since no scan flop of the kit has an
+asynchronous reset. The tiles get the core reset from one more register in
+the top, and each tile registers it once more. A reset forces every clock
+gate of its domain open. ``test_mode`` bypasses the synchronizers.
+
+The minimum reset length follows from this chain. In the core domain the
+assertion passes the synchronizer at once and then two top registers, the
+top's tile reset register and the tile's own reset register. The gate enable
+register then opens, and one gated edge resets the flops: seven edges in
+all. Twelve cycles leave five for margin. In the AXI domain the same count
+without the tile stages gives five edges, and eight ``axi_clk`` cycles are
+required.
+
+The AXI block is in the ``axi_clk`` domain. The counters and all matching
+state are in the core domain. Paths between the two domains are timed as
+synchronous. Commands from AXI registers to the core domain are pulses of
+one ``axi_clk`` cycle, which the core domain takes on their rising edge.
+
+4 Clock gating
+==============
+
+Every gate is an integrated clock gate behind the ``clock_gate`` wrapper,
+with its test enable on ``scan_en``. An enable is registered one cycle ahead
+of the work that it opens, except where a port's valid bit gates its own data
+register. The status valid flops, the phase counters and the reset registers
+stay ungated. The data bits of each status register are gated by their valid
+bit. Each tile's VOQ state is gated per input by that input's update valid or
+its own clear. Beat registers are gated as section 2.2 says.
+
+4.1 Spine output register
+-------------------------
+
+A tile's spine output register always shows the beat of its phase exactly:
+lanes that carry nothing are zero. It is loaded in t0, t4 and t7, and in
+t1 to t3 in the tile that owns a visited output, whenever the new content
+or the present content is non-zero. An idle tile therefore clocks none of
+it. The top's column registers capture the request beat when any hit bit is
+set, a mask while a visit is made, the grant beat when any grant bit is
+set, and the hold beat when the slot's grant beat held a grant.
