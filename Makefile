@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build targets of the scheduler tile and top level
+# ----------------------------------------------------------------------------
+
+SHELL     := /bin/bash
+BUILD     := build
+NUM_CORES ?= 8
+CLASSES   ?= 2
+FLOW_HOME ?= /opt/orfs/flow
+
+export FLOW_HOME
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
+ASAP7_LEF := $(ASAP7_DIR)/lef
+
+# LVT comes first, since the first library sets the units
+FLAVOURS  := LVT RVT SLVT
+
+corner_libs = $(foreach flavour,$(FLAVOURS),\
+    $(ASAP7_LIB)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib \
+    $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz)
+
+SRAM_LIB  := $(ASAP7_LIB)/fakeram7_64x256.lib
+SRAM_LEF  := $(ASAP7_LEF)/fakeram7_64x256.lef
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+
+CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+SYNTH_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)
+
+# DFFHQx4 has no scan twin, and the x1p and xp cells crowd pin access.
+# Scan flops come only from the scan swap after synthesis.
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+SYNTH_EFFORT    ?= medium
+
+# Stage of the tile that its views are written from
+ABSTRACT_STAGE  ?= 4_cts
+
+include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
+TILE_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.v))
+TOP_RTL    := $(TILE_RTL) $(sort $(wildcard rtl/top/*.v))
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+TILE_DIR     := $(BUILD)/sched_tile
+TILE_SYNTH   := $(TILE_DIR)/synth_classes$(CLASSES)
+TILE_NETLIST := $(TILE_SYNTH)/sched_tile.v
+TILE_SDC     := constraints/sched_tile_func.sdc
+TILE_RESULTS := $(call orfs_results,$(TILE_DIR),sched_tile)
+
+TILE_FLOORPLAN_FILES := flow/common/dont_use.tcl flow/sched_tile/pins.tcl flow/sched_tile/tapcell.tcl \
+                        flow/sched_tile/pdn.tcl flow/common/scan_swap.tcl
+TILE_PLACE_FILES     := flow/common/scan_stitch.tcl
+TILE_CTS_FILES       := flow/common/post_cts.tcl
+
+$(eval $(call synthesis_rules,sched_tile,$(TILE_SYNTH),$(TILE_RTL),$(TILE_SDC),CLASSES=$(CLASSES),,$(SLOW_LIBS)))
+$(eval $(call layout_rules,sched_tile,$(TILE_DIR),flow/sched_tile/config.mk,$(TILE_NETLIST),$(TILE_SDC),$(TILE_FLOORPLAN_FILES),$(TILE_PLACE_FILES),$(TILE_CTS_FILES)))
+
+.PHONY: synth-tile place-tile cts-tile early-tile abstract-tile report-tile report-cts-tile picture-tile
+synth-tile: $(TILE_NETLIST)
+place-tile: $(TILE_RESULTS)/3_place.odb
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+early-tile: $(TILE_DIR)/sched_tile_placed.def
+report-tile: $(TILE_DIR)/sched_tile_placed.rpt
+report-cts-tile: $(TILE_DIR)/sched_tile_cts.rpt
+abstract-tile: $(TILE_DIR)/views/sched_tile.lef
+picture-tile: $(TILE_DIR)/sched_tile_placed.png
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The top is synthesized with the tiles as black boxes. Its floorplan, grid
+# and pin scripts stand in flow/sched_top.
+TOP_DIR     := $(BUILD)/sched_top
+TOP_SYNTH   := $(TOP_DIR)/synth_classes$(CLASSES)
+TOP_NETLIST := $(TOP_SYNTH)/sched_top.v
+TOP_SDC     := constraints/sched_top_func.sdc
+TOP_RESULTS := $(call orfs_results,$(TOP_DIR),sched_top)
+
+TOP_FLOORPLAN_FILES := $(sort $(wildcard flow/sched_top/*.tcl)) flow/common/dont_use.tcl \
+                       flow/common/scan_swap.tcl $(TILE_DIR)/views/sched_tile.lef \
+                       $(TILE_DIR)/views/sched_tile_slow.lib $(TILE_DIR)/views/sched_tile_fast.lib
+TOP_PLACE_FILES     := flow/common/scan_stitch.tcl
+TOP_CTS_FILES       := flow/common/post_cts.tcl
+
+$(eval $(call synthesis_rules,sched_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),CLASSES=$(CLASSES),sched_tile,$(SLOW_LIBS) $(SRAM_LIB)))
+$(eval $(call layout_rules,sched_top,$(TOP_DIR),flow/sched_top/config.mk,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_FILES),$(TOP_PLACE_FILES),$(TOP_CTS_FILES)))
+
+.PHONY: synth-top place-top cts-top early-top report-top picture-top
+synth-top: $(TOP_NETLIST)
+place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+early-top: $(TOP_DIR)/sched_top_placed.def
+report-top: $(TOP_DIR)/sched_top_placed.rpt
+picture-top: $(TOP_DIR)/sched_top_placed.png
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+%_placed.png: %_placed.def
+	QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS='$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEF) $(wildcard $(TILE_DIR)/views/sched_tile.lef)' \
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 \
+	$(OPENROAD) -no_init -exit flow/common/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# The bench adds its runs to SIM_RUNS in tb/sim.mk
+SIM_RUNS :=
+-include tb/sim.mk
+
+.PHONY: sim
+sim: $(SIM_RUNS)
+	@if [ -z "$(SIM_RUNS)" ]; then echo "sim: tb/sim.mk names no bench run"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIGS := signoff/sched_tile.toml signoff/sched_top.toml
+
+.PHONY: signoff
+signoff:
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    test -f $$config || { echo "signoff: $$config is missing"; exit 1; }; \
+	done
+	signoff run signoff/sched_tile.toml
+	signoff run signoff/sched_top.toml
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: clean-tile clean-top
+clean-tile:
+	rm -rf $(TILE_DIR)
+clean-top:
+	rm -rf $(TOP_DIR)

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl
+# Timing view of one corner and the abstract LEF
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(LAYOUT_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+
+# The constraints are read without input drivers. The timing model would
+# count the driver of the clock port into every arc and so hide hold at the
+# top.
+set ::abstract_view 1
+set tree_built [expr {![string match {[23]_*} $::env(LAYOUT_STAGE)]}]
+set ::clock_tree_built $tree_built
+read_sdc $::env(LAYOUT_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+set spef [file rootname $::env(LAYOUT_DB)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# The source latency belongs to the level that instantiates the tile
+set_clock_latency -source 0 [all_clocks]
+
+set name $::env(DESIGN_NAME)
+write_timing_model $::env(ABSTRACT_DIR)/${name}_$::env(LAYOUT_CORNER).lib
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# picture.tcl
+# Picture of a placed or routed layout
+# ----------------------------------------------------------------------------
+
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# report_layout.tcl
+# Slack, utilization and cell mix of a layout
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(LAYOUT_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+
+# Once the tree is built, port budgets count from its mean arrival
+set tree_built [expr {![string match {[23]_*} $::env(LAYOUT_STAGE)]}]
+set ::clock_tree_built $tree_built
+read_sdc $::env(LAYOUT_SDC)
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set block      [ord::get_db_block]
+set cell_area  0.0
+set tap_area   0.0
+set macro_area 0.0
+set cells      0
+set flavours   [dict create L 0 R 0 SL 0]
+set dbu        [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+            dict incr flavours $flavour
+        }
+    }
+}
+set core      [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+puts "cells            $cells"
+puts [format "cell_area_um2    %.1f" $cell_area]
+puts [format "tap_area_um2     %.1f" $tap_area]
+puts [format "core_area_um2    %.1f" $core_area]
+puts [format "utilization_pct  %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+dict for {flavour count} $flavours {
+    puts [format "flavour_%-2s      %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+puts [format "wns_ps           %.1f" [sta::worst_slack -max]]
+puts [format "tns_ps           %.1f" [sta::total_negative_slack -max]]
+if {$tree_built} {
+    puts [format "hold_wns_ps      %.1f" [sta::worst_slack -min]]
+    puts [format "hold_tns_ps      %.1f" [sta::total_negative_slack -min]]
+    report_clock_skew
+}
+report_checks -path_delay max -group_path_count $::env(LAYOUT_PATHS) -format end
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout
