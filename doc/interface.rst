@@ -202,7 +202,14 @@ Reset         Minimum length        What a reset of this domain alone does
 ============  ====================  ===========================================
 
 ``status_ready`` rises at most 10 ``clk`` cycles after ``rst_n`` rises. The
-first grants can appear 10 cycles after the first update is accepted.
+first grants can appear 9 cycles after the first update is accepted.
+
+``awready`` and ``arready`` are driven from the AXI domain, which samples the
+core domain's first reset register. They fall at most one ``clk`` cycle after
+the core domain enters reset, and a command taken in that cycle is ignored by
+the core domain. An AXI reset alone leaves the grant counters and
+``BIST_STATUS`` as they are, since they belong to the core domain, and a
+running test goes on.
 
 8 AXI4-Lite slave
 =================

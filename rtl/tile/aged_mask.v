@@ -190,8 +190,8 @@ module aged_mask #(
     always @(*) begin
         visit_mask = {CLASSES*64{1'b0}};
         for (r = 0; r < 8; r = r + 1) begin
-            if (visit_local == r[2:0]) begin
-                for (c = 0; c < CLASSES; c = c + 1) begin
+            for (c = 0; c < CLASSES; c = c + 1) begin
+                if (visit_local == r[2:0]) begin
                     visit_mask[64*c +: 64] = refused_bits[64*(CLASSES*r+c) +: 64] & ~granted_bits[64*r +: 64];
                 end
             end

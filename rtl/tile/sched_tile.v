@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module sched_tile #(
-    parameter CLASSES = 2
+    parameter CLASSES = 1
 ) (
     input  wire          clk,
     input  wire          reset,

@@ -1,0 +1,177 @@
+// ----------------------------------------------------------------------------
+// spine.v
+// Spine column registers, beat flags and slot phase
+// ----------------------------------------------------------------------------
+
+module spine #(
+    parameter CLASSES = 2
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_en,
+
+    input  wire [639:0] tile_lanes,
+    input  wire         visit_valid,
+    input  wire [1:0]   visit_column,
+
+    output wire [639:0] spine_bus,
+    output reg  [7:0]   request_hit,
+    output reg          grant_any,
+    output reg  [3:0]   phase,
+    output reg          slot_start
+);
+
+    localparam [3:0] LAST_MASK_PHASE = CLASSES[3:0] + 4'd1;
+
+    genvar k;
+    genvar m;
+
+    // ------------------------------------------------------------------------
+    // Slot phase
+    // ------------------------------------------------------------------------
+
+    // Reset to t7: the tiles leave reset two cycles after the top, and the
+    // slot_start of slot 0 must reach them after that.
+    always @(posedge clk) begin
+        if (reset) begin
+            phase <= 4'd7;
+        end else if (phase == 4'd9) begin
+            phase <= 4'd0;
+        end else begin
+            phase <= phase + 4'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            slot_start <= 1'b0;
+        end else begin
+            slot_start <= (phase == 4'd8);
+        end
+    end
+
+    wire in_t1 = (phase == 4'd1);
+    wire in_t5 = (phase == 4'd5);
+    wire in_t8 = (phase == 4'd8);
+
+    // Mask phases, t2 to t(1+CLASSES)
+    wire in_mask_phase = (phase >= 4'd2) & (phase <= LAST_MASK_PHASE);
+
+    // ------------------------------------------------------------------------
+    // Beat flags from the tiles
+    // ------------------------------------------------------------------------
+
+    wire [7:0] hit_bits;
+    wire [7:0] grant_bits;
+    wire       any_hit;
+    wire       any_grant;
+    reg        slot_granted;
+
+    // Tile m is hit when bit 9 of lane 8k+m is set for any k
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : tile_flag
+            wire [7:0] hit_column;
+            for (k = 0; k < 8; k = k + 1) begin : source
+                assign hit_column[k] = tile_lanes[10*(8*k+m)+9];
+            end
+            assign hit_bits[m]   = |hit_column;
+            assign grant_bits[m] = tile_lanes[10*(8*m)+9];
+        end
+    endgenerate
+
+    assign any_hit   = |hit_bits;
+    assign any_grant = |grant_bits;
+
+    wire flag_enable;
+    wire flag_clk;
+
+    assign flag_enable = reset                |
+                         (in_t1 & any_hit)    |
+                         (in_t5 & any_grant)  |
+                         (|request_hit)       |
+                         grant_any            |
+                         slot_granted;
+
+    clock_gate u_flag_gate (
+        .clk         (clk),
+        .enable      (flag_enable),
+        .test_enable (scan_en),
+        .gated_clk   (flag_clk)
+    );
+
+    // Each flag is high only in the cycle after its beat is captured.
+    // slot_granted stays high from t6 to t8 for the hold capture.
+    always @(posedge flag_clk) begin
+        if (reset) begin
+            request_hit  <= 8'd0;
+            grant_any    <= 1'b0;
+            slot_granted <= 1'b0;
+        end else begin
+            request_hit  <= hit_bits & {8{in_t1}};
+            grant_any    <= any_grant & in_t5;
+            slot_granted <= (any_grant & in_t5) | (slot_granted & ~in_t8);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Column registers
+    // ------------------------------------------------------------------------
+
+    wire       beat_capture;
+    wire       mask_capture;
+    wire [3:0] column_capture;
+
+    // Every column takes a beat that holds anything, so that no old lane
+    // stays on the bus. Only the owning column takes a mask. The beat
+    // enables come from the flag bits of the beat itself at the tile pins,
+    // so unlike the other gate enables they are not registered ahead.
+    assign beat_capture = (in_t1 & any_hit)   |
+                          (in_t5 & any_grant) |
+                          (in_t8 & slot_granted);
+
+    assign mask_capture = visit_valid & in_mask_phase;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : column_select
+            localparam [1:0] COLUMN = k;
+            assign column_capture[k] = beat_capture | (mask_capture & (visit_column == COLUMN));
+        end
+    endgenerate
+
+    spine_column u_column_0 (
+        .clk       (clk),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .capture   (column_capture[0]),
+        .lanes_in  ({tile_lanes[80*4 +: 80], tile_lanes[80*0 +: 80]}),
+        .lanes_out ({spine_bus[80*4 +: 80], spine_bus[80*0 +: 80]})
+    );
+
+    spine_column u_column_1 (
+        .clk       (clk),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .capture   (column_capture[1]),
+        .lanes_in  ({tile_lanes[80*5 +: 80], tile_lanes[80*1 +: 80]}),
+        .lanes_out ({spine_bus[80*5 +: 80], spine_bus[80*1 +: 80]})
+    );
+
+    spine_column u_column_2 (
+        .clk       (clk),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .capture   (column_capture[2]),
+        .lanes_in  ({tile_lanes[80*6 +: 80], tile_lanes[80*2 +: 80]}),
+        .lanes_out ({spine_bus[80*6 +: 80], spine_bus[80*2 +: 80]})
+    );
+
+    spine_column u_column_3 (
+        .clk       (clk),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .capture   (column_capture[3]),
+        .lanes_in  ({tile_lanes[80*7 +: 80], tile_lanes[80*3 +: 80]}),
+        .lanes_out ({spine_bus[80*7 +: 80], spine_bus[80*3 +: 80]})
+    );
+
+endmodule

@@ -1,0 +1,92 @@
+// ----------------------------------------------------------------------------
+// status_ingress.v
+// West status registers and the ready output
+// ----------------------------------------------------------------------------
+
+module status_ingress (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_en,
+    input  wire         slot_start,
+
+    input  wire [63:0]  status_valid,
+    input  wire [127:0] status_class,
+    input  wire [383:0] status_voq,
+    input  wire [63:0]  status_set,
+    input  wire [63:0]  status_last,
+    output reg          status_ready,
+
+    output reg  [63:0]  update_valid,
+    output wire [127:0] update_class,
+    output wire [383:0] update_voq,
+    output wire [63:0]  update_set,
+    output wire [63:0]  update_last
+);
+
+    genvar p;
+
+    // ------------------------------------------------------------------------
+    // Ready and valid bits
+    // ------------------------------------------------------------------------
+
+    // Ready from the first slot start after reset
+    always @(posedge clk) begin
+        if (reset) begin
+            status_ready <= 1'b0;
+        end else if (slot_start) begin
+            status_ready <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            update_valid <= 64'd0;
+        end else begin
+            update_valid <= status_valid & {64{status_ready}};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Data bits, gated by each port's valid bit
+    // ------------------------------------------------------------------------
+
+    generate
+        for (p = 0; p < 64; p = p + 1) begin : port
+            wire       data_enable;
+            wire       data_clk;
+            reg  [1:0] data_class;
+            reg  [5:0] data_voq;
+            reg        data_set;
+            reg        data_last;
+
+            assign data_enable = reset | (status_valid[p] & status_ready);
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (data_enable),
+                .test_enable (scan_en),
+                .gated_clk   (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                if (reset) begin
+                    data_class <= 2'd0;
+                    data_voq   <= 6'd0;
+                    data_set   <= 1'b0;
+                    data_last  <= 1'b0;
+                end else begin
+                    data_class <= status_class[2*p +: 2];
+                    data_voq   <= status_voq[6*p +: 6];
+                    data_set   <= status_set[p];
+                    data_last  <= status_last[p];
+                end
+            end
+
+            assign update_class[2*p +: 2] = data_class;
+            assign update_voq[6*p +: 6]   = data_voq;
+            assign update_set[p]          = data_set;
+            assign update_last[p]         = data_last;
+        end
+    endgenerate
+
+endmodule
