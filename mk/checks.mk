@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Scan shift and reset checks on RTL and netlists
+# ----------------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECKS_DIR  := $(BUILD)/checks
+CELL_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(foreach flavour,L R SL,$(CHECKS_DIR)/models/cells_$(flavour).v)
+SRAM_MODEL  := models/fakeram7_64x256.v
+
+SCAN_CHECK  := python3 scripts/scan_shift/scan_shift.py
+SCAN_BENCH  := scripts/scan_shift
+RESET_BENCH := scripts/reset_xcheck
+RESET_BAD   := tests/cases/reset_xcheck_bvalid_reset.patch
+
+# Core reset of the brief bad case. The top's outputs need three cycles of
+# reset, so two leave them unknown.
+RESET_BAD_CYCLES := 2
+
+.PHONY: checks check-scan check-scan-tile check-scan-top check-scan-bad
+.PHONY: check-reset check-reset-rtl check-reset-tile check-reset-top check-reset-bad
+.PHONY: check-netlists
+
+checks: check-scan check-reset
+check-scan: check-scan-tile check-scan-top check-scan-bad
+check-reset: check-reset-rtl check-reset-tile check-reset-top check-reset-bad
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit has Verilog models of its RVT cells alone. The LVT and SLVT cells
+# share their functions, so renamed copies stand in for them.
+$(CELL_MODELS) &: scripts/scan_shift/cell_models.py
+	python3 scripts/scan_shift/cell_models.py --source $(CELL_SOURCE) --out $(CHECKS_DIR)/models
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+# Each run takes a copy of the newest layout of a level: the routed netlist,
+# or one written from the newest database. The layouts are never rebuilt
+# from here.
+#   $(1) results folder, $(2) copy
+define layout_netlist
+@mkdir -p $(dir $(2))
+@source=$$(ls -t $(1)/6_final.v $(1)/5_route.odb $(1)/4_cts.odb $(1)/3_place.odb 2>/dev/null | head -1); \
+if [ -z "$$source" ]; then echo "no placed or routed layout in $(1)"; exit 1; fi; \
+echo "$(notdir $(2)) from $$source"; \
+echo "$$source" > $(2).source; \
+case $$source in \
+    *.v) cp $$source $(2) ;; \
+    *) $(call check_write_netlist,$$source,$(2),$(2).log) || { tail -20 $(2).log; exit 1; } ;; \
+esac
+endef
+
+$(CHECKS_DIR)/netlist/sched_tile.v: FORCE
+	$(call layout_netlist,$(TILE_RESULTS),$@)
+
+$(CHECKS_DIR)/netlist/sched_top.v: FORCE
+	$(call layout_netlist,$(TOP_RESULTS),$@)
+
+check-netlists: $(CHECKS_DIR)/netlist/sched_tile.v $(CHECKS_DIR)/netlist/sched_top.v
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Shifts a pseudo-random sequence through every chain at the shift period
+# and judges each scan output against the chain traced in the netlist and
+# the stitcher's chain order.
+#   $(1) run folder, $(2) bench, $(3) netlist files, $(4) top, $(5) orders
+define scan_shift
+rm -rf $(1) && mkdir -p $(1) && \
+printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(3) $(SCAN_BENCH)/$(2).v > $(1)/files.f && \
+{ $(call check_netlist_sim,$(1)/files.f,$(2),,$(1)/shift.log) || { tail -20 $(1)/shift.log; exit 1; }; } && \
+$(SCAN_CHECK) check --top $(4) $(foreach file,$(3),--netlist $(file)) \
+    $(foreach model,$(CELL_MODELS) $(SRAM_MODEL),--models $(model)) \
+    $(foreach order,$(5),--order $(order)) --log $(1)/shift.log > $(1)/chains.txt; \
+status=$$?; cat $(1)/chains.txt; exit $$status
+endef
+
+check-scan-tile: $(CELL_MODELS) $(CHECKS_DIR)/netlist/sched_tile.v
+	$(call scan_shift,$(CHECKS_DIR)/scan_tile,scan_shift_tile_tb,$(CHECKS_DIR)/netlist/sched_tile.v,sched_tile,\
+	    sched_tile=$(TILE_RESULTS)/scan_chains.txt)
+
+check-scan-top: $(CELL_MODELS) $(CHECKS_DIR)/netlist/sched_tile.v $(CHECKS_DIR)/netlist/sched_top.v
+	$(call scan_shift,$(CHECKS_DIR)/scan_top,scan_shift_top_tb,\
+	    $(CHECKS_DIR)/netlist/sched_tile.v $(CHECKS_DIR)/netlist/sched_top.v,sched_top,\
+	    sched_tile=$(TILE_RESULTS)/scan_chains.txt sched_top=$(TOP_RESULTS)/scan_chains.txt)
+
+# The bad case is the tile netlist with the scan input of flop 100 of chain 7
+# cut. The target passes only when the check fails on that chain, and the
+# shift shows it unknown from the cut on.
+check-scan-bad: $(CELL_MODELS) $(CHECKS_DIR)/netlist/sched_tile.v
+	@mkdir -p $(CHECKS_DIR)/scan_cut
+	$(SCAN_CHECK) break --top sched_tile --netlist $(CHECKS_DIR)/netlist/sched_tile.v \
+	    $(foreach model,$(CELL_MODELS),--models $(model)) --chain 7 --position 100 \
+	    --output $(CHECKS_DIR)/scan_cut/sched_tile_cut.v
+	-$(call scan_shift,$(CHECKS_DIR)/scan_bad,scan_shift_tile_tb,$(CHECKS_DIR)/scan_cut/sched_tile_cut.v,sched_tile,\
+	    sched_tile=$(TILE_RESULTS)/scan_chains.txt)
+	@grep -q '^scan_out\[7\] .* FAIL$$' $(CHECKS_DIR)/scan_bad/chains.txt \
+	    && grep -q '^    x after [0-9]* edges' $(CHECKS_DIR)/scan_bad/chains.txt \
+	    && test $$(grep -c ' FAIL$$' $(CHECKS_DIR)/scan_bad/chains.txt) -eq 1 \
+	    && grep -q '^SCAN SHIFT FAIL' $(CHECKS_DIR)/scan_bad/chains.txt \
+	    && echo "check-scan-bad: the check fails on the cut chain alone, as it must"
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+
+# Runs from an unknown start with each reset held for its minimum length, and
+# fails when a control output is unknown in any cycle after reset.
+#   $(1) run folder, $(2) bench, $(3) design files, $(4) bench parameters,
+#   $(5) simulation rule
+define reset_xcheck
+rm -rf $(1) && mkdir -p $(1) && \
+printf '%s\n' $(3) $(RESET_BENCH)/$(2).v > $(1)/files.f && \
+{ $(call $(strip $(5)),$(1)/files.f,$(2),$(4),$(1)/reset.log); status=$$?; \
+  sed -n '/^RESET XCHECK/,$$p' $(1)/reset.log; \
+  if [ $$status -ne 0 ]; then grep -q '^RESET XCHECK' $(1)/reset.log || tail -20 $(1)/reset.log; exit 1; fi; } && \
+grep -q '^RESET XCHECK PASS' $(1)/reset.log
+endef
+
+check-reset-rtl: $(CELL_MODELS)
+	$(call reset_xcheck,$(CHECKS_DIR)/reset_top_rtl,reset_xcheck_top_tb,$(CELL_MODELS) $(SRAM_MODEL) $(TOP_RTL),\
+	    CLASSES=$(CLASSES),check_rtl_sim)
+	$(call reset_xcheck,$(CHECKS_DIR)/reset_tile_rtl,reset_xcheck_tile_tb,$(CELL_MODELS) $(TILE_RTL),\
+	    CLASSES=$(CLASSES),check_rtl_sim)
+
+check-reset-tile: $(CELL_MODELS) $(CHECKS_DIR)/netlist/sched_tile.v
+	$(call reset_xcheck,$(CHECKS_DIR)/reset_tile_netlist,reset_xcheck_tile_tb,\
+	    $(CELL_MODELS) $(CHECKS_DIR)/netlist/sched_tile.v,,check_netlist_sim)
+
+check-reset-top: $(CELL_MODELS) $(CHECKS_DIR)/netlist/sched_tile.v $(CHECKS_DIR)/netlist/sched_top.v
+	$(call reset_xcheck,$(CHECKS_DIR)/reset_top_netlist,reset_xcheck_top_tb,\
+	    $(CELL_MODELS) $(SRAM_MODEL) $(CHECKS_DIR)/netlist/sched_tile.v $(CHECKS_DIR)/netlist/sched_top.v,,\
+	    check_netlist_sim)
+
+# Two bad cases: the RTL with the reset of s_axi_bvalid taken out, and a core
+# reset held too briefly. The target passes only when the check fails on
+# exactly the outputs that each case leaves unknown.
+check-reset-bad: $(CELL_MODELS)
+	rm -rf $(CHECKS_DIR)/reset_patched
+	mkdir -p $(CHECKS_DIR)/reset_patched
+	cp -r rtl $(CHECKS_DIR)/reset_patched/rtl
+	patch -d $(CHECKS_DIR)/reset_patched -p1 --fuzz=0 --no-backup-if-mismatch < $(RESET_BAD)
+	-$(call reset_xcheck,$(CHECKS_DIR)/reset_bad_bvalid,reset_xcheck_top_tb,\
+	    $(CELL_MODELS) $(SRAM_MODEL) $(addprefix $(CHECKS_DIR)/reset_patched/,$(TOP_RTL)),\
+	    CLASSES=$(CLASSES),check_rtl_sim)
+	-$(call reset_xcheck,$(CHECKS_DIR)/reset_bad_brief,reset_xcheck_top_tb,\
+	    $(CELL_MODELS) $(SRAM_MODEL) $(TOP_RTL),\
+	    CLASSES=$(CLASSES) CORE_RESET_CYCLES=$(RESET_BAD_CYCLES),check_rtl_sim)
+	@grep -q '^RESET XCHECK FAIL: 1 of' $(CHECKS_DIR)/reset_bad_bvalid/reset.log \
+	    && grep -q '^  s_axi_bvalid: unknown .* FAIL' $(CHECKS_DIR)/reset_bad_bvalid/reset.log \
+	    && grep -q '^RESET XCHECK FAIL' $(CHECKS_DIR)/reset_bad_brief/reset.log \
+	    && grep -q '^  status_ready: unknown .* FAIL' $(CHECKS_DIR)/reset_bad_brief/reset.log \
+	    && echo "check-reset-bad: the check fails on both bad cases, as it must"
