@@ -7,11 +7,12 @@
 # Tools
 # ----------------------------------------------------------------------------
 
-GATESYN  ?= gatesyn
-LAYPNR   ?= $(shell command -v laypnr)
-POPPY    ?= poppy
-EQCHECK  ?= eqcheck
-OPENROAD ?= openroad
+GATESYN    ?= gatesyn
+LAYPNR     ?= $(shell command -v laypnr)
+POPPY      ?= poppy
+EQCHECK    ?= eqcheck
+OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
 
 TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) --version)
 
@@ -21,7 +22,8 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) --version)
 
 # A stamp holds the digests of a stage's input files and its settings. It is
 # rewritten only when that content changes, so a stage reruns on new content
-# and never on a new date alone.
+# and never on a new date alone. The thread count is left out, because both
+# tools give the same result at any count.
 #   $(1) stamp file, $(2) input files, $(3) settings text
 define content_stamp
 $(1): FORCE
@@ -41,7 +43,7 @@ FORCE:
 # $(5) parameters, $(6) black boxes, $(7) libraries
 define synthesis_rules
 $(call content_stamp,$(2)/synth.sum,$(3) $(4) tools/synth.tcl,\
-    $(1) $(5) $(6) $(7) $(SYNTH_LEFS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(NUM_CORES) $(TOOL_VERSIONS))
+    $(1) $(5) $(6) $(7) $(SYNTH_LEFS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
 
 $(2)/$(1).v: $(2)/synth.sum
 	@mkdir -p $(2)
@@ -84,11 +86,15 @@ orfs = $(MAKE) --no-print-directory -C $(abspath $(1)) -f $(FLOW_HOME)/Makefile 
 
 # $(1) level, $(2) build folder, $(3) flow settings, $(4) netlist,
 # $(5) constraints, $(6) floorplan files, $(7) placement files,
-# $(8) clock tree files
+# $(8) clock tree files, $(9) routing files
 define layout_rules
-$(call content_stamp,$(2)/floorplan.sum,$(4) $(5) $(3) $(6),$(LAYOUT_DONT_USE) $(NUM_CORES) $(TOOL_VERSIONS))
-$(call content_stamp,$(2)/place.sum,$(3) $(7),$(LAYOUT_DONT_USE) $(NUM_CORES))
-$(call content_stamp,$(2)/cts.sum,$(3) $(8),$(LAYOUT_DONT_USE) $(NUM_CORES))
+$(call content_stamp,$(2)/floorplan.sum,$(4) $(5) $(3) $(6),$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+$(call content_stamp,$(2)/place.sum,$(3) $(7),$(LAYOUT_DONT_USE))
+$(call content_stamp,$(2)/cts.sum,$(3) $(8),$(LAYOUT_DONT_USE))
+$(call content_stamp,$(2)/route.sum,$(3) $(9),$(LAYOUT_DONT_USE))
+
+# The netlist is made first, so that a new RTL reaches the layout
+$(2)/floorplan.sum: $(4)
 
 $(call orfs_results,$(2),$(1))/2_floorplan.odb: $(2)/floorplan.sum
 	@mkdir -p $(call orfs_results,$(2),$(1))
@@ -102,9 +108,38 @@ $(call orfs_results,$(2),$(1))/3_place.odb: $(2)/place.sum $(call orfs_results,$
 $(call orfs_results,$(2),$(1))/4_cts.odb: $(2)/cts.sum $(call orfs_results,$(2),$(1))/3_place.odb
 	$(call orfs,$(2),$(3),$(1),$(4)) do-cts
 
+# Global route alone first, so that its congestion can be judged before the
+# detailed route is started
+$(call orfs_results,$(2),$(1))/5_1_grt.odb: $(2)/route.sum $(call orfs_results,$(2),$(1))/4_cts.odb
+	$(call orfs,$(2),$(3),$(1),$(4)) do-5_1_grt
+
+$(call orfs_results,$(2),$(1))/5_route.odb: $(call orfs_results,$(2),$(1))/5_1_grt.odb
+	$(call orfs,$(2),$(3),$(1),$(4)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final step writes the database, the DEF, the netlist and the
+# extracted parasitics together
+$(call orfs_results,$(2),$(1))/6_final.def: $(call orfs_results,$(2),$(1))/5_route.odb
+	$(call orfs,$(2),$(3),$(1),$(4)) do-finish
+
+$(call orfs_results,$(2),$(1))/6_final.odb $(call orfs_results,$(2),$(1))/6_final.v \
+$(call orfs_results,$(2),$(1))/6_final.spef: $(call orfs_results,$(2),$(1))/6_final.def ;
+
+# The DEF pins reach the GDS on the pin datatype alone. They are copied to
+# the drawn metal, so that the level above joins its wires to real metal.
+$(call orfs_results,$(2),$(1))/6_final.gds: $(call orfs_results,$(2),$(1))/6_final.def flow/common/gds_pins.py
+	$(call orfs,$(2),$(3),$(1),$(4)) do-gds
+	GDS_FILE=$$@ GDS_TOP=$(1) $(PYTHON_EXE) flow/common/gds_pins.py > $(2)/gds_pins.log 2>&1 \
+	    || { tail -20 $(2)/gds_pins.log; rm -f $$@; exit 1; }
+	@cat $(2)/gds_pins.log
+
 # Placed design as DEF, for the early sign-off run and the picture
 $(2)/$(1)_placed.def: $(call orfs_results,$(2),$(1))/3_place.odb
 	LAYOUT_DB=$$< LAYOUT_DEF=$$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(2)/write_def.log 2>&1
+
+# Netlist of the placed design, for the equivalence check before routing
+$(2)/$(1)_placed.v: $(call orfs_results,$(2),$(1))/3_place.odb
+	LAYOUT_DB=$$< LAYOUT_NETLIST=$$@ $(LAYPNR) -exit flow/common/write_netlist.tcl > $(2)/write_netlist.log 2>&1 \
+	    || { tail -20 $(2)/write_netlist.log; exit 1; }
 
 # Timing, utilization and cell mix at the slow corner, after placement and
 # after the clock tree
@@ -120,8 +155,23 @@ $(2)/$(1)_cts.rpt: $(call orfs_results,$(2),$(1))/4_cts.odb $(5)
 	mv $$@.new $$@
 	@grep -E '^(cells|utilization|flavour|wns|tns|hold)' $$@
 
+# Routed timing at each corner in a session of its own, from the extracted
+# parasitics, with the router's violation count. The stem is the corner
+# (slow, fast), or shift_ and the corner for the shift mode.
+$(2)/$(1)_routed_%.rpt: $(call orfs_results,$(2),$(1))/6_final.odb $(call orfs_results,$(2),$(1))/6_final.spef \
+                        $(5) $(subst _func,_shift,$(5))
+	corner=$$*; sdc=$(5); \
+	case $$* in shift_*) corner=$$$${corner#shift_}; sdc=$(subst _func,_shift,$(5));; esac; \
+	case $$$$corner in slow) libs='$(SLOW_LIBS)';; fast) libs='$(FAST_LIBS)';; *) exit 1;; esac; \
+	LAYOUT_DB=$$< LAYOUT_STAGE=6_final LAYOUT_SDC=$$$$sdc LAYOUT_LIBS="$$$$libs" LAYOUT_PATHS=20 \
+	LAYOUT_SPEF=$(call orfs_results,$(2),$(1))/6_final.spef \
+	LAYOUT_DRC=$(abspath $(2))/reports/asap7/$(1)/base/5_route_drc.rpt \
+	$(LAYPNR) -exit flow/common/report_layout.tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	mv $$@.new $$@
+	@grep -E '^(cells|utilization|flavour|wns|tns|hold|wire|router)' $$@
+
 # One timing view a corner, each in a session of its own, and the LEF
-$(2)/views/$(1).lef: $(call orfs_results,$(2),$(1))/$(ABSTRACT_STAGE).odb $(5)
+$(2)/views/$(1).lef $(2)/views/$(1)_slow.lib $(2)/views/$(1)_fast.lib &: $(call orfs_results,$(2),$(1))/$(ABSTRACT_STAGE).odb $(5)
 	@mkdir -p $(2)/views
 	for corner in slow fast; do \
 	    if [ $$$$corner = slow ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
@@ -138,3 +188,52 @@ endef
 
 # $(1) file list, $(2) bench top, $(3) seed, $(4) log
 poppy_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses inputs in its working folder and paths through a link, so
+# it runs in the real check folder with its inputs in in/. The scan outputs
+# leave the reference and a copy of the netlist, and scan_en is held low, so
+# that the chains compare as the RTL's registers. Only exit 0 passes.
+#   $(1) level, $(2) check folder, $(3) RTL files, $(4) parameters,
+#   $(5) netlist, $(6) synthesis folder, $(7) libraries, $(8) clocks
+EQCHECK_BUDGET ?= 3600
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+define equivalence_rules
+$(2)/eqcheck.pass: $(5) $(3) $(6)/$(1).v tools/remove_ports.tcl
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(7),--lib $(lib)) $(foreach parameter,$(4),-G $(parameter)) \
+	    --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) \
+	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	test -f $(2)/in/ref.v.boxes || : > $(2)/in/ref.v.boxes
+	tclsh tools/remove_ports.tcl $(5) $(2)/in/net.v $(1) scan_out
+	cp -r $(6)/stages $(2)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(7)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(8)))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET)"; \
+	  echo "report_json: eqcheck.json"; \
+	} > $(2)/job.yaml
+	echo "netlist $(5)" > $(2)/netlist.txt
+	cd $$$$(readlink -f $(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$$$?; tail -5 eqcheck.log; \
+	    if [ $$$$status -ne 0 ]; then echo "eqcheck: exit $$$$status, not proved"; exit 1; fi
+	touch $$@
+endef

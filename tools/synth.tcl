@@ -60,7 +60,8 @@ if {[llength $clock_gates] > 0} {
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of the later netlists
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 report_results          > $out_dir/results.txt
