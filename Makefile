@@ -6,7 +6,7 @@
 SHELL     := /bin/bash
 BUILD     := build
 NUM_CORES ?= 8
-CLASSES   ?= 2
+CLASSES   ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 
 export FLOW_HOME
@@ -46,7 +46,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 SYNTH_EFFORT    ?= medium
 
 # Stage of the tile that its views are written from
-ABSTRACT_STAGE  ?= 4_cts
+ABSTRACT_STAGE  ?= 6_final
 
 include tools/flow.mk
 
@@ -72,19 +72,41 @@ TILE_FLOORPLAN_FILES := flow/common/dont_use.tcl flow/sched_tile/pins.tcl flow/s
                         flow/sched_tile/pdn.tcl flow/common/scan_swap.tcl
 TILE_PLACE_FILES     := flow/common/scan_stitch.tcl
 TILE_CTS_FILES       := flow/common/post_cts.tcl
+TILE_ROUTE_FILES     :=
 
 $(eval $(call synthesis_rules,sched_tile,$(TILE_SYNTH),$(TILE_RTL),$(TILE_SDC),CLASSES=$(CLASSES),,$(SLOW_LIBS)))
-$(eval $(call layout_rules,sched_tile,$(TILE_DIR),flow/sched_tile/config.mk,$(TILE_NETLIST),$(TILE_SDC),$(TILE_FLOORPLAN_FILES),$(TILE_PLACE_FILES),$(TILE_CTS_FILES)))
+$(eval $(call layout_rules,sched_tile,$(TILE_DIR),flow/sched_tile/config.mk,$(TILE_NETLIST),$(TILE_SDC),$(TILE_FLOORPLAN_FILES),$(TILE_PLACE_FILES),$(TILE_CTS_FILES),$(TILE_ROUTE_FILES)))
 
-.PHONY: synth-tile place-tile cts-tile early-tile abstract-tile report-tile report-cts-tile picture-tile
+# The last netlist of the flow is proved against the RTL: the routed one
+# once it exists, else one written from the placed database, else the
+# synthesized one
+ifneq ($(wildcard $(TILE_RESULTS)/6_final.def),)
+TILE_LAST_NETLIST := $(TILE_RESULTS)/6_final.v
+else ifneq ($(wildcard $(TILE_RESULTS)/3_place.odb),)
+TILE_LAST_NETLIST := $(TILE_DIR)/sched_tile_placed.v
+else
+TILE_LAST_NETLIST := $(TILE_NETLIST)
+endif
+
+$(eval $(call equivalence_rules,sched_tile,$(TILE_DIR)/eqcheck,$(TILE_RTL),CLASSES=$(CLASSES),$(TILE_LAST_NETLIST),$(TILE_SYNTH),$(SLOW_LIBS),clk))
+
+.PHONY: synth-tile place-tile cts-tile grt-tile route-tile def-tile gds-tile early-tile abstract-tile
+.PHONY: report-tile report-cts-tile report-route-tile picture-tile picture-route-tile eqcheck-tile
 synth-tile: $(TILE_NETLIST)
 place-tile: $(TILE_RESULTS)/3_place.odb
 cts-tile: $(TILE_RESULTS)/4_cts.odb
+grt-tile: $(TILE_RESULTS)/5_1_grt.odb
+route-tile: $(TILE_RESULTS)/5_route.odb
+def-tile: $(TILE_RESULTS)/6_final.def
+gds-tile: $(TILE_RESULTS)/6_final.gds
 early-tile: $(TILE_DIR)/sched_tile_placed.def
 report-tile: $(TILE_DIR)/sched_tile_placed.rpt
 report-cts-tile: $(TILE_DIR)/sched_tile_cts.rpt
+report-route-tile: $(foreach view,slow fast shift_slow shift_fast,$(TILE_DIR)/sched_tile_routed_$(view).rpt)
 abstract-tile: $(TILE_DIR)/views/sched_tile.lef
 picture-tile: $(TILE_DIR)/sched_tile_placed.png
+picture-route-tile: $(TILE_DIR)/sched_tile_routed.png
+eqcheck-tile: $(TILE_DIR)/eqcheck/eqcheck.pass
 
 # ----------------------------------------------------------------------------
 # Top
@@ -105,7 +127,7 @@ TOP_PLACE_FILES     := flow/common/scan_stitch.tcl
 TOP_CTS_FILES       := flow/common/post_cts.tcl
 
 $(eval $(call synthesis_rules,sched_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),CLASSES=$(CLASSES),sched_tile,$(SLOW_LIBS) $(SRAM_LIB)))
-$(eval $(call layout_rules,sched_top,$(TOP_DIR),flow/sched_top/config.mk,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_FILES),$(TOP_PLACE_FILES),$(TOP_CTS_FILES)))
+$(eval $(call layout_rules,sched_top,$(TOP_DIR),flow/sched_top/config.mk,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_FILES),$(TOP_PLACE_FILES),$(TOP_CTS_FILES),))
 
 .PHONY: synth-top place-top cts-top early-top report-top picture-top
 synth-top: $(TOP_NETLIST)
@@ -119,10 +141,16 @@ picture-top: $(TOP_DIR)/sched_top_placed.png
 # Pictures
 # ----------------------------------------------------------------------------
 
+PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEF) $(wildcard $(TILE_DIR)/views/sched_tile.lef)
+
 %_placed.png: %_placed.def
-	QT_QPA_PLATFORM=offscreen \
-	PICTURE_LEFS='$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEF) $(wildcard $(TILE_DIR)/views/sched_tile.lef)' \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' \
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 \
+	$(OPENROAD) -no_init -exit flow/common/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(TILE_DIR)/sched_tile_routed.png: $(TILE_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' \
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.05 \
 	$(OPENROAD) -no_init -exit flow/common/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # ----------------------------------------------------------------------------

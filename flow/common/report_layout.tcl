@@ -16,7 +16,11 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(LAYOUT_SPEF)]} {
+    read_spef $::env(LAYOUT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -57,6 +61,35 @@ dict for {flavour count} $flavours {
 }
 
 # ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(LAYOUT_SPEF)]} {
+    set wire_length 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr wire_length [$wire getLength]
+        }
+    }
+    puts [format "wire_length_um   %.0f" [expr {double($wire_length) / $dbu}]]
+
+    # The router lists each violation left after its last pass once
+    set violations 0
+    set report [open $::env(LAYOUT_DRC) r]
+    foreach line [split [read $report] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $report
+    puts "router_violations $violations"
+}
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 
@@ -66,6 +99,7 @@ if {$tree_built} {
     puts [format "hold_wns_ps      %.1f" [sta::worst_slack -min]]
     puts [format "hold_tns_ps      %.1f" [sta::total_negative_slack -min]]
     report_clock_skew
+    report_checks -path_delay min -group_path_count 10 -format end
 }
 report_checks -path_delay max -group_path_count $::env(LAYOUT_PATHS) -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew}

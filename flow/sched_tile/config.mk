@@ -34,18 +34,23 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core size at CLASSES = 2, for 72% utilization after the tree and repair:
-#   synthesized cells                      6,431 um2   51,159 cells
-#   scan (7,246 flops, SDFH over DFFHQN)     528 um2   0.073 um2 a flop
-#   tree, repair and port buffers, 12%       835 um2
-#   taps and end caps                         45 um2   1,553 taps
-#   total                                  7,839 um2
-#   core at 72%                           10,888 um2   104.3 um square
-# The core is 387 rows of 0.27 um (104.49 um) by 1,935 sites of 0.054 um.
-# A margin of 1.08 um on each side leaves the spine edge room for pin
-# access below the first row.
-export DIE_AREA            = 0 0 106.65 106.65
-export CORE_AREA           = 1.08 1.08 105.57 105.57
+# Core size at CLASSES = 1, for 72% utilization after the tree and repair:
+#   synthesized cells                      4,526 um2   36,117 cells
+#   scan (5,102 flops, SDFH over DFFHQN)     372 um2   0.073 um2 a flop
+#   tree, hold and setup repair, 11.5%       565 um2   2,184 hold buffers
+#   repair at global route, 1.6%              87 um2   987 hold buffers
+#   taps and end caps                         33 um2   1,121 taps
+#   total                                  5,583 um2
+#   core at 72%                            7,754 um2   88.1 um square
+# The growth was measured on the layouts, from the scan netlist on. The core
+# is 325 rows of 0.27 um by 1,625 sites of 0.054 um (87.75 um square,
+# 7,700 um2), which puts the routed design at 72.5%. The die of 89.856 um
+# is 208 steps of 0.432 um, the step on which the top places its tiles.
+# The core starts 1.08 um from the south and west edges, on the grid of the
+# rails and sites, which leaves the spine edge room for pin access below
+# the first row. The north and east margins are 1.026 um.
+export DIE_AREA            = 0 0 89.856 89.856
+export CORE_AREA           = 1.08 1.08 88.83 88.83
 
 export PRE_FLOORPLAN_TCL   = $(COMMON_FLOW)/dont_use.tcl
 export FOOTPRINT_TCL       = $(TILE_FLOW)/pins.tcl
@@ -73,11 +78,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # again once the tree is built and timing is repaired after that
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(COMMON_FLOW)/post_cts.tcl
+
+# Hold is repaired to 10 ps at both corners, because flat timing at the top
+# reads hold inside a block a few picoseconds worse than the block alone
 export HOLD_SLACK_MARGIN   = 10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
+# The tile routes on M1 to M6, and the top keeps M7 for its own wires over
+# the tiles. M1 carries only the cells' pins and rails.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6

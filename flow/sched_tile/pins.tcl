@@ -63,9 +63,9 @@ if {$placed != $ports} {
 # Slots
 # ----------------------------------------------------------------------------
 
-# About 940 pins on 110 um give 8.5 pins a micron, more than one layer takes.
+# The 937 pins on 89.9 um give 10.4 pins a micron, more than one layer takes.
 # Pins alternate between M3 and M5, both vertical, so each layer carries one
-# pin every 0.23 um (six M3 tracks, five M5 tracks).
+# pin every 0.19 um (five M3 tracks, four M5 tracks).
 set layers     {M3 M5}
 set pin_length 0.216
 
