@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Layout settings of the scheduler top level
+# ----------------------------------------------------------------------------
+
+export PLATFORM    = asap7
+export DESIGN_NAME = sched_top
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW      = $(PROJECT_ROOT)/flow/sched_top
+COMMON_FLOW   = $(PROJECT_ROOT)/flow/common
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------------
+
+# Synthesis runs ahead of this flow, with the tiles as black boxes
+export SYNTH_NETLIST_FILES = $(LEVEL_NETLIST)
+export VERILOG_FILES       = $(LEVEL_NETLIST)
+export SDC_FILE           ?= $(PROJECT_ROOT)/constraints/sched_top_func.sdc
+export LEVEL_SDC_FILE      = $(SDC_FILE)
+
+# The tile's abstract and its timing views come from the tile's own build
+TILE_VIEW_DIR        ?= $(PROJECT_ROOT)/build/sched_tile/views
+export TILE_LEF      ?= $(TILE_VIEW_DIR)/sched_tile.lef
+export TILE_LIB_SLOW ?= $(TILE_VIEW_DIR)/sched_tile_slow.lib
+export TILE_LIB_FAST ?= $(TILE_VIEW_DIR)/sched_tile_fast.lib
+TILE_GDS             ?= $(PROJECT_ROOT)/build/sched_tile/results/asap7/sched_tile/base/6_final.gds
+
+# The SRAM has one timing view, used at both corners
+export SRAM_LEF        = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SRAM_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_GDS  = $(TILE_GDS)
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(SRAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(SRAM_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline follows the tile's abstract: outline.tcl sets DIE_AREA and
+# CORE_AREA before the rows are made, and floorplan.tcl places the tiles,
+# the SRAMs and every pin once they exist.
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL       = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export TAPCELL_TCL         = $(TOP_FLOW)/keepouts.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# The tiles carry their own chains, and the SRAMs and the reset
+# synchronizer flops stay out of the top's chains
+export SCAN_EXCLUDE        = u_tile_* *u_macro *u_core_sync* *u_axi_sync*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS         = 20
+export SCAN_CHAIN_LIMIT    = 400
+export SCAN_PORT_OFFSET    = 160
+
+export PLACE_DENSITY       = 0.50
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(COMMON_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN   = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# layer_rc.tcl
+# Resistance of the power-only layers
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis. These are the kit's extraction values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# floorplan.mk
+# Floorplan and scan checks of the placed layouts
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py
+FLOORPLAN_BAD   := tests/cases/floorplan_bad
+
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad
+
+check-floorplan: check-floorplan-tile check-floorplan-top check-floorplan-bad
+
+check-floorplan-tile: build/sched_tile/sched_tile_placed.def
+	$(FLOORPLAN_CHECK) tile --def $<
+
+check-floorplan-top: build/sched_top/sched_top_placed.def build/sched_tile/views/sched_tile.lef
+	$(FLOORPLAN_CHECK) top --def $< --lef build/sched_tile/views/sched_tile.lef \
+	    --signoff signoff/sched_top.toml
+
+# The bad case has a south tile turned away from the spine and a channel of
+# 13.9 um. The target passes only when the check fails on exactly those.
+check-floorplan-bad:
+	@$(FLOORPLAN_CHECK) top --def $(FLOORPLAN_BAD)/sched_top.def \
+	    --lef $(FLOORPLAN_BAD)/sched_tile.lef --signoff $(FLOORPLAN_BAD)/sched_top.toml \
+	    > build/floorplan_bad.log; status=$$?; cat build/floorplan_bad.log; \
+	test $$status -eq 1 \
+	    && grep -q '^FAIL tile_orientation: .*u_tile_5 N' build/floorplan_bad.log \
+	    && grep -q '^FAIL channels: .*13.928' build/floorplan_bad.log \
+	    && echo "check-floorplan-bad: the check fails on the bad case, as it must"
