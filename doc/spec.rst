@@ -259,3 +259,36 @@ or the present content is non-zero. An idle tile therefore clocks none of
 it. The top's column registers capture the request beat when any hit bit is
 set, a mask while a visit is made, the grant beat when any grant bit is
 set, and the hold beat when the slot's grant beat held a grant.
+
+5 Tile port budgets
+===================
+
+The tile's port budgets split each register-to-register path between the
+top and the tile. The top's part is the wire from a top register to the
+tile's pin, which is longest for the easternmost column (about 400 um of
+spine from the west-edge status registers, and about 350 um from a column
+register to the farthest tile). Buffered on M4 and M6, such a wire takes
+about 250 to 300 ps at the slow corner, and the launching register about
+50 ps more. The budgets below leave the tile about 370 ps after a 550 ps
+input delay, enough for the status decode into the VOQ gates and for the
+64:1 busy select of t9.
+
+=======================================  ==========  =========================
+Ports                                    Delay (ps)  Reason
+=======================================  ==========  =========================
+``status_*`` inputs                      550         top wire from the west
+                                                     edge
+``spine_in``, flags, ``slot_start``      550         column register to the
+                                                     farthest tile
+``visit_*``, ``age_*`` inputs            550         sweep under column 3 to
+                                                     the farthest tile
+``reset`` input                          750         registered again inside
+                                                     the tile
+``tile_id`` input                        0           tied in the top
+``spine_out`` output                     550         to the column register of
+                                                     its own column
+=======================================  ==========  =========================
+
+The minimum input and output delays are zero, so hold is met inside the
+tile whatever the top's wires add. The floorplan and its sizes are given in
+the floorplan document.
