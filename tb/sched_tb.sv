@@ -1,0 +1,2451 @@
+// ----------------------------------------------------------------------------
+// sched_tb.sv
+// Self-checking testbench of the scheduler top level
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module sched_tb;
+
+  import drrm_model_pkg::*;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         clk;
+  logic         axi_clk;
+  logic         rst_n;
+  logic         axi_rst_n;
+
+  logic [63:0]  status_valid;
+  logic [127:0] status_class;
+  logic [383:0] status_voq;
+  logic [63:0]  status_set;
+  logic [63:0]  status_last;
+  wire          status_ready;
+
+  wire  [63:0]  grant_valid;
+  wire  [127:0] grant_class;
+  wire  [383:0] grant_input;
+
+  logic         s_axi_awvalid;
+  wire          s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic [2:0]   s_axi_awprot;
+  logic         s_axi_wvalid;
+  wire          s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready;
+  wire  [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  wire          s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic [2:0]   s_axi_arprot;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [179:0] scan_in;
+  wire  [179:0] scan_out;
+
+  sched_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .status_valid  (status_valid),
+    .status_class  (status_class),
+    .status_voq    (status_voq),
+    .status_set    (status_set),
+    .status_last   (status_last),
+    .status_ready  (status_ready),
+    .grant_valid   (grant_valid),
+    .grant_class   (grant_class),
+    .grant_input   (grant_input),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int CORE_RESET_CYCLES = 12;
+  localparam int AXI_RESET_CYCLES  = 8;
+  localparam int READY_LIMIT       = 10;
+  localparam int LAST_WINDOW       = 8;
+  localparam int NO_DEADLINE       = 1 << 30;
+  localparam int URGENT            = -1;
+  localparam int AXI_TIMEOUT       = 400;
+
+  // March C- makes 640 accesses of one port, so the test lasts 64 slots
+  localparam int BIST_MIN_SLOTS    = 64;
+
+  localparam bit [11:0] ADDR_ID           = 12'h000;
+  localparam bit [11:0] ADDR_PARAMS       = 12'h004;
+  localparam bit [11:0] ADDR_CONTROL      = 12'h008;
+  localparam bit [11:0] ADDR_AGE_LIMIT    = 12'h00C;
+  localparam bit [11:0] ADDR_BIST_CONTROL = 12'h010;
+  localparam bit [11:0] ADDR_BIST_STATUS  = 12'h014;
+  localparam bit [11:0] ADDR_GRANT_COUNT  = 12'h100;
+  localparam bit [31:0] ID_VALUE          = 32'h4452524D;
+
+  localparam int CORE_BEFORE   = 0;
+  localparam int CORE_IN_RESET = 1;
+  localparam int CORE_RELEASED = 2;
+  localparam int CORE_RUNNING  = 3;
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  // Loop bounds kept in variables, so that simulators do not unroll them
+  int        port_count;
+  int        class_slots;
+
+  string     test_name;
+  int        seed;
+  bit [63:0] rng_state;
+  int        classes;
+  int        age_limit_register;
+  int        cycle_count;
+  int        cycle_limit;
+  bit        axi_rise;
+  int        errors;
+
+  drrm_model models [$];
+
+  // Core reset tracking
+  int core_state;
+  int core_fall_cycle;
+  int core_rise_cycle;
+  int core_low_count;
+  bit ready_low_seen;
+  int ready_updates;
+  int resets_seen;
+
+  // AXI reset tracking
+  int axi_low_count;
+  bit axi_started;
+
+  // ==========================================================================
+  // Failure and random numbers
+  // ==========================================================================
+
+  function automatic void fail(string reason);
+    int slot_now;
+    int phase_now;
+    slot_now  = models.size() > 0 ? models[0].slot : -1;
+    phase_now = models.size() > 0 ? models[0].phase : -1;
+    $display("BENCH FAIL %s (test %s, cycle %0d, slot %0d, phase %0d)",
+             reason, test_name, cycle_count, slot_now, phase_now);
+    errors = errors + 1;
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic int unsigned random_word();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[31:0] ^ rng_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int permille);
+    return random_range(0, 999) < permille;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns;
+  real half_ns;
+
+  // axi_clk toggles at every rising edge of clk, so its rising edges line up
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    half_ns = period_ns / 2.0;
+    clk     = 0;
+    axi_clk = 0;
+    forever begin
+      #(half_ns);
+      clk     = 1;
+      axi_clk = ~axi_clk;
+      #(half_ns);
+      clk     = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Link layer state
+  // ==========================================================================
+
+  typedef struct {
+    int input_port;
+    int class_id;
+    int output_port;
+    bit set;
+    bit last;
+    int at_cycle;
+    bit adopt;
+  } injection_t;
+
+  typedef struct {
+    int input_port;
+    int class_id;
+    int output_port;
+    int min_length;
+    int max_length;
+  } flow_t;
+
+  typedef struct {
+    int input_port;
+    int class_id;
+    int output_port;
+    int length;
+    int at_slot;
+  } arrival_t;
+
+  localparam int BACKLOG_DEPTH = 8;
+
+  // Cells of the head packet, and whole packets queued behind it
+  int         head_left       [PORTS][MAX_CLASSES][PORTS];
+  int         backlog_count   [PORTS][MAX_CLASSES][PORTS];
+  int         backlog_first   [PORTS][MAX_CLASSES][PORTS];
+  int         backlog_length  [PORTS][MAX_CLASSES][PORTS][BACKLOG_DEPTH];
+
+  // Update owed for a VOQ: earliest cycle at the ports, and latest
+  int         update_ready    [PORTS][MAX_CLASSES][PORTS];
+  int         update_deadline [PORTS][MAX_CLASSES][PORTS];
+  int         update_count    [PORTS];
+  bit         in_flight       [PORTS];
+  int         flight_class    [PORTS];
+  int         flight_output   [PORTS];
+  int         flight_deadline [PORTS];
+
+  // Flushes and checks per VOQ
+  bit         flushing        [PORTS][MAX_CLASSES][PORTS];
+  int         flush_cycle     [PORTS][MAX_CLASSES][PORTS];
+  int         last_grant_slot [PORTS][MAX_CLASSES][PORTS];
+  int         longest_wait    [PORTS][MAX_CLASSES][PORTS];
+  bit         every_slot      [PORTS][MAX_CLASSES][PORTS];
+  bit         expect_next     [PORTS][MAX_CLASSES][PORTS];
+  bit         echo_before     [PORTS][MAX_CLASSES][PORTS];
+
+  // Injected updates, each at a given cycle
+  bit         injected         [PORTS];
+  injection_t injection_flight [PORTS];
+  injection_t injections       [$];
+
+  // Packet in progress at each output
+  int         run_input [PORTS];
+  int         run_class [PORTS];
+  bit         run_cut   [PORTS];
+
+  // Link layer answers, in cycles after the grant
+  bit         link_early;
+  int         answer_min;
+  int         answer_max;
+  int         last_min;
+  int         last_max;
+
+  // Offered traffic
+  flow_t      flows    [$];
+  int         flow_backlog;
+  arrival_t   arrivals [$];
+  int         random_load;
+  int         random_in_low;
+  int         random_in_high;
+  int         random_out_low;
+  int         random_out_high;
+  int         random_long_permille;
+  int         random_long_max;
+  int         random_flush_permille;
+  int         random_bogus_permille;
+
+  // Statistics
+  int         cells_sent;
+  int         grants_seen;
+
+  // Throughput figures
+  int         figure_from_slot;
+  int         figure_grants;
+  int         figure_slots;
+  int         last_grant_cycle;
+  int         longest_grant_gap;
+
+  // ==========================================================================
+  // AXI master state
+  // ==========================================================================
+
+  typedef struct {
+    int        id;
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [3:0]  strb;
+    int        order;
+    int        gap;
+    int        ready_delay;
+  } axi_command_t;
+
+  axi_command_t write_queue [$];
+  axi_command_t read_queue  [$];
+  int           next_id;
+
+  // Results by id: 0 pending, 1 done, 2 dropped
+  int           write_result [int];
+  int           read_result  [int];
+  bit [31:0]    read_value   [int];
+  int           read_low     [int];
+  int           read_high    [int];
+  int           read_ar_cycle [int];
+
+  int           write_state;
+  axi_command_t write_command;
+  bit           aw_done;
+  bit           w_done;
+  int           aw_wait;
+  int           w_wait;
+  int           b_wait;
+  int           write_start_cycle;
+
+  int           read_state;
+  axi_command_t read_command;
+  int           r_wait;
+  int           read_start_cycle;
+  int           read_count_low;
+
+  // SRAM test tracking
+  int           bist_done_slot;
+  bit           bist_forking;
+  bit           bist_active;
+  int           expected_limit;
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+
+  // The model runs as a set of copies where the ports cannot tell which of
+  // several outcomes happened (when an SRAM test ended). A copy that differs
+  // from the design is dropped, and the run fails when none is left.
+  function automatic void new_model();
+    drrm_model model;
+    model = new(classes, age_limit_register);
+    models.delete();
+    models.push_back(model);
+  endfunction
+
+  function automatic int current_slot();
+    return models.size() > 0 ? models[0].slot : -1;
+  endfunction
+
+  // Keep the models whose grant outputs match the design in this cycle
+  function automatic void compare_grants(bit allow_zero);
+    drrm_model survivors [$];
+    string     reason;
+    reason = "";
+    foreach (models[k]) begin
+      bit [63:0] expected;
+      string     mismatch;
+      expected = models[k].port_valid();
+      mismatch = "";
+      for (int o = 0; o < port_count; o++) begin
+        if (grant_valid[o] === 1'b0 && allow_zero)
+          continue;
+        if (grant_valid[o] !== expected[o]) begin
+          mismatch = $sformatf("grant_valid[%0d] is %b, expected %b", o, grant_valid[o], expected[o]);
+          if (expected[o])
+            mismatch = {mismatch, $sformatf(" (input %0d class %0d)",
+                                            models[k].grant_input[o], models[k].grant_class[o])};
+          break;
+        end
+        if (expected[o]) begin
+          if (grant_input[6*o +: 6] !== models[k].grant_input[o] ||
+              grant_class[2*o +: 2] !== models[k].grant_class[o]) begin
+            mismatch = $sformatf("output %0d grants input %0d class %0d, expected input %0d class %0d",
+                                 o, grant_input[6*o +: 6], grant_class[2*o +: 2],
+                                 models[k].grant_input[o], models[k].grant_class[o]);
+            break;
+          end
+        end
+      end
+      if (mismatch == "")
+        survivors.push_back(models[k]);
+      else if (reason == "")
+        reason = mismatch;
+    end
+    if (survivors.size() == 0)
+      fail({"grant mismatch: ", reason});
+    models = survivors;
+  endfunction
+
+  function automatic void step_models();
+    bit [63:0] valid;
+    valid = (status_ready === 1'b1) ? status_valid : '0;
+    foreach (models[k])
+      models[k].cycle(valid, status_class, status_voq, status_set, status_last);
+  endfunction
+
+  // At each slot boundary an SRAM test that is still open may have ended
+  // in the slot just finished, so a copy that ends there is kept as well.
+  function automatic void fork_sram_test();
+    drrm_model added [$];
+    drrm_model kept  [$];
+    if (!bist_forking)
+      return;
+    foreach (models[k]) begin
+      if (models[k].bist_running && models[k].bist_end_slot < 0 &&
+          models[k].slot - models[k].bist_begin_slot >= BIST_MIN_SLOTS) begin
+        drrm_model ended;
+        ended = models[k].copy();
+        ended.bist_end_slot = models[k].slot - 1;
+        added.push_back(ended);
+        if (bist_done_slot >= 0 && models[k].slot - 1 >= bist_done_slot)
+          continue;
+      end
+      kept.push_back(models[k]);
+    end
+    models = kept;
+    foreach (added[k])
+      models.push_back(added[k]);
+    merge_models();
+  endfunction
+
+  // Copies that reached the same state are kept once
+  function automatic void merge_models();
+    drrm_model kept [$];
+    foreach (models[k]) begin
+      bit seen;
+      seen = 0;
+      foreach (kept[j])
+        if (!seen && kept[j].same_state(models[k]))
+          seen = 1;
+      if (!seen)
+        kept.push_back(models[k]);
+    end
+    models = kept;
+  endfunction
+
+  // ==========================================================================
+  // Link layer
+  // ==========================================================================
+
+  function automatic void enqueue(int i, int c, int o, int ready, int deadline);
+    if (update_ready[i][c][o] >= 0)
+      return;
+    update_ready[i][c][o]    = ready;
+    update_deadline[i][c][o] = deadline;
+    update_count[i]          = update_count[i] + 1;
+  endfunction
+
+  function automatic void backlog_push(int i, int c, int o, int length);
+    if (backlog_count[i][c][o] == BACKLOG_DEPTH)
+      fail("bench backlog overflow");
+    backlog_length[i][c][o][(backlog_first[i][c][o] + backlog_count[i][c][o]) % BACKLOG_DEPTH] = length;
+    backlog_count[i][c][o] = backlog_count[i][c][o] + 1;
+  endfunction
+
+  function automatic int backlog_pop(int i, int c, int o);
+    int length;
+    length = backlog_length[i][c][o][backlog_first[i][c][o]];
+    backlog_first[i][c][o] = (backlog_first[i][c][o] + 1) % BACKLOG_DEPTH;
+    backlog_count[i][c][o] = backlog_count[i][c][o] - 1;
+    return length;
+  endfunction
+
+  function automatic int answer_delay();
+    return random_range(answer_min, answer_max);
+  endfunction
+
+  function automatic int last_delay();
+    return random_range(last_min, last_max);
+  endfunction
+
+  function automatic int voq_packets(int i, int c, int o);
+    return (head_left[i][c][o] > 0 ? 1 : 0) + backlog_count[i][c][o];
+  endfunction
+
+  function automatic bit add_packet(int i, int c, int o, int length);
+    if (flushing[i][c][o])
+      return 0;
+    if (head_left[i][c][o] == 0) begin
+      head_left[i][c][o] = length;
+      enqueue(i, c, o, cycle_count + 1, NO_DEADLINE);
+    end else begin
+      backlog_push(i, c, o, length);
+    end
+    return 1;
+  endfunction
+
+  function automatic void flush_voq(int i, int c, int o);
+    head_left[i][c][o] = 0;
+    backlog_count[i][c][o] = 0;
+    flushing[i][c][o]  = 1;
+    if (run_input[o] == i && run_class[o] == c)
+      run_cut[o] = 1;
+    if (update_ready[i][c][o] < 0)
+      enqueue(i, c, o, cycle_count + 1, URGENT);
+    update_ready[i][c][o]    = cycle_count + 1;
+    update_deadline[i][c][o] = URGENT;
+  endfunction
+
+  // Forget the scheduler's side after a core reset; cells stay queued
+  function automatic void link_cut();
+    for (int p = 0; p < port_count; p++) begin
+      update_count[p] = 0;
+      in_flight[p]    = 0;
+      injected[p]     = 0;
+      run_input[p]    = -1;
+      run_cut[p]      = 0;
+    end
+    injections.delete();
+    for (int i = 0; i < port_count; i++)
+      for (int c = 0; c < class_slots; c++)
+        for (int o = 0; o < port_count; o++) begin
+          update_ready[i][c][o] = -1;
+          flushing[i][c][o]     = 0;
+          expect_next[i][c][o]  = 0;
+          echo_before[i][c][o]  = 0;
+        end
+  endfunction
+
+  function automatic void report_all();
+    for (int i = 0; i < port_count; i++)
+      for (int c = 0; c < class_slots; c++)
+        for (int o = 0; o < port_count; o++)
+          if (head_left[i][c][o] > 0)
+            enqueue(i, c, o, cycle_count + 1, NO_DEADLINE);
+  endfunction
+
+  // A cell leaves for each grant of a non-empty VOQ
+  function automatic void link_grant(int o, int i, int c, int grant_cycle, int grant_slot);
+    grants_seen = grants_seen + 1;
+    if (head_left[i][c][o] == 0) begin
+      // R1: no grant of a VOQ that holds nothing, unless the link layer
+      // flushed it after the slot's decision
+      if (!flushing[i][c][o] && flush_cycle[i][c][o] < grant_cycle - 11)
+        fail($sformatf("grant of empty VOQ: input %0d class %0d output %0d", i, c, o));
+      return;
+    end
+
+    if (last_grant_slot[i][c][o] >= 0 &&
+        grant_slot - last_grant_slot[i][c][o] > longest_wait[i][c][o])
+      longest_wait[i][c][o] = grant_slot - last_grant_slot[i][c][o];
+    last_grant_slot[i][c][o] = grant_slot;
+    head_left[i][c][o] = head_left[i][c][o] - 1;
+    cells_sent = cells_sent + 1;
+
+    if (head_left[i][c][o] == 0) begin
+      if (backlog_count[i][c][o] > 0) begin
+        head_left[i][c][o] = backlog_pop(i, c, o);
+        enqueue(i, c, o, grant_cycle + answer_delay(), NO_DEADLINE);
+      end
+    end else begin
+      run_input[o] = i;
+      run_class[o] = c;
+      if (head_left[i][c][o] == 1)
+        enqueue(i, c, o, grant_cycle + last_delay(), grant_cycle + LAST_WINDOW);
+    end
+
+    if (every_slot[i][c][o])
+      expect_next[i][c][o] = head_left[i][c][o] > 0;
+  endfunction
+
+  function automatic void link_grants(bit [63:0] valid, bit [127:0] class_bus,
+                                      bit [383:0] input_bus, int grant_cycle, int grant_slot);
+    for (int o = 0; o < port_count; o++) begin
+      int i;
+      int c;
+      i = input_bus[6*o +: 6];
+      c = class_bus[2*o +: 2];
+
+      // Whole packets at each output
+      if (run_input[o] >= 0 && !run_cut[o])
+        if (!valid[o] || i != run_input[o] || c != run_class[o])
+          fail($sformatf("output %0d left the packet of input %0d class %0d before its last cell",
+                         o, run_input[o], run_class[o]));
+      run_input[o] = -1;
+      run_cut[o]   = 0;
+    end
+
+    // One-cell flow answered in time is matched in every slot
+    for (int i = 0; i < port_count; i++)
+      for (int c = 0; c < class_slots; c++)
+        for (int o = 0; o < port_count; o++)
+          if (expect_next[i][c][o]) begin
+            if (!valid[o] || input_bus[6*o +: 6] != i || class_bus[2*o +: 2] != c)
+              fail($sformatf("one-cell flow input %0d class %0d output %0d missed a slot", i, c, o));
+            expect_next[i][c][o] = 0;
+          end
+
+    for (int o = 0; o < port_count; o++)
+      if (valid[o])
+        link_grant(o, input_bus[6*o +: 6], class_bus[2*o +: 2], grant_cycle, grant_slot);
+  endfunction
+
+  // Updates and injections at the ports in the next cycle
+  task automatic drive_status();
+    logic [63:0]  valid;
+    logic [127:0] class_bus;
+    logic [383:0] voq_bus;
+    logic [63:0]  set_bus;
+    logic [63:0]  last_bus;
+    int           next_cycle;
+
+    valid      = '0;
+    class_bus  = '0;
+    voq_bus    = '0;
+    set_bus    = '0;
+    last_bus   = '0;
+    next_cycle = cycle_count + 1;
+
+    for (int p = 0; p < port_count; p++) begin
+      injected[p]  = 0;
+      in_flight[p] = 0;
+    end
+
+    for (int k = injections.size() - 1; k >= 0; k--) begin
+      if (injections[k].at_cycle == next_cycle) begin
+        int p;
+        p = injections[k].input_port;
+        if (!injected[p]) begin
+          injected[p]              = 1;
+          injection_flight[p]      = injections[k];
+          valid[p]                 = 1;
+          class_bus[2*p +: 2]      = injections[k].class_id;
+          voq_bus[6*p +: 6]        = injections[k].output_port;
+          set_bus[p]               = injections[k].set;
+          last_bus[p]              = injections[k].last;
+        end
+        injections.delete(k);
+      end else if (injections[k].at_cycle < next_cycle) begin
+        injections.delete(k);
+      end
+    end
+
+    begin
+      for (int p = 0; p < port_count; p++) begin
+        int best_class;
+        int best_output;
+        int best_deadline;
+        if (injected[p] || update_count[p] == 0)
+          continue;
+        best_class    = -1;
+        best_output   = -1;
+        best_deadline = 0;
+        for (int c = 0; c < class_slots; c++)
+          for (int o = 0; o < port_count; o++)
+            if (update_ready[p][c][o] >= 0 && update_ready[p][c][o] <= next_cycle)
+              if (best_class < 0 || update_deadline[p][c][o] < best_deadline) begin
+                best_class    = c;
+                best_output   = o;
+                best_deadline = update_deadline[p][c][o];
+              end
+        if (best_class < 0)
+          continue;
+        if (best_deadline != URGENT && best_deadline < next_cycle)
+          fail($sformatf("link layer missed the window of input %0d output %0d", p, best_output));
+        in_flight[p]       = 1;
+        flight_class[p]    = best_class;
+        flight_output[p]   = best_output;
+        flight_deadline[p] = best_deadline;
+        update_ready[p][best_class][best_output] = -1;
+        update_count[p]     = update_count[p] - 1;
+        valid[p]            = 1;
+        class_bus[2*p +: 2] = best_class;
+        voq_bus[6*p +: 6]   = best_output;
+        set_bus[p]          = head_left[p][best_class][best_output] > 0;
+        last_bus[p]         = head_left[p][best_class][best_output] == 1;
+      end
+    end
+
+    status_valid <= valid;
+    status_class <= class_bus;
+    status_voq   <= voq_bus;
+    status_set   <= set_bus;
+    status_last  <= last_bus;
+  endtask
+
+  // Updates that were at the ports in this cycle are taken only while
+  // status_ready is high; the others are sent again
+  function automatic void settle_status();
+    for (int p = 0; p < port_count; p++) begin
+      if (in_flight[p]) begin
+        int c;
+        int o;
+        c = flight_class[p];
+        o = flight_output[p];
+        if (status_ready === 1'b1) begin
+          if (flushing[p][c][o]) begin
+            flushing[p][c][o]    = 0;
+            flush_cycle[p][c][o] = cycle_count;
+          end
+        end else begin
+          enqueue(p, c, o, cycle_count + 1, flight_deadline[p]);
+        end
+      end
+      if (injected[p] && injection_flight[p].adopt && status_ready === 1'b1) begin
+        int c;
+        int o;
+        c = injection_flight[p].class_id;
+        o = injection_flight[p].output_port;
+        if (c < classes && injection_flight[p].set && head_left[p][c][o] == 0 && !flushing[p][c][o])
+          head_left[p][c][o] = 1;
+      end
+    end
+  endfunction
+
+  // Packets offered once a slot
+  function automatic void generate_traffic();
+    int slot_now;
+    slot_now = current_slot();
+
+    foreach (flows[k]) begin
+      int i;
+      int c;
+      int o;
+      i = flows[k].input_port;
+      c = flows[k].class_id;
+      o = flows[k].output_port;
+      while (voq_packets(i, c, o) < flow_backlog)
+        if (!add_packet(i, c, o, random_range(flows[k].min_length, flows[k].max_length)))
+          break;
+    end
+
+    for (int k = arrivals.size() - 1; k >= 0; k--)
+      if (arrivals[k].at_slot <= slot_now) begin
+        void'(add_packet(arrivals[k].input_port, arrivals[k].class_id,
+                         arrivals[k].output_port, arrivals[k].length));
+        arrivals.delete(k);
+      end
+
+    if (random_load > 0)
+      for (int i = random_in_low; i <= random_in_high; i++)
+        if (chance(random_load)) begin
+          int c;
+          int o;
+          int length;
+          c = random_range(0, classes - 1);
+          o = random_range(random_out_low, random_out_high);
+          length = chance(random_long_permille) ? random_range(2, random_long_max) : 1;
+          if (voq_packets(i, c, o) < 3)
+            void'(add_packet(i, c, o, length));
+        end
+
+    if (random_flush_permille > 0 && chance(random_flush_permille)) begin
+      int i;
+      int c;
+      int o;
+      i = random_range(random_in_low, random_in_high);
+      c = random_range(0, classes - 1);
+      o = random_range(random_out_low, random_out_high);
+      if (head_left[i][c][o] > 0)
+        flush_voq(i, c, o);
+    end
+
+    if (random_bogus_permille > 0 && classes < 4 && chance(random_bogus_permille)) begin
+      injection_t bogus;
+      bogus.input_port  = random_range(0, PORTS - 1);
+      bogus.class_id    = random_range(classes, 3);
+      bogus.output_port = random_range(0, PORTS - 1);
+      bogus.set         = 1;
+      bogus.last        = 1;
+      bogus.at_cycle    = cycle_count + random_range(1, 9);
+      bogus.adopt       = 0;
+      injections.push_back(bogus);
+    end
+  endfunction
+
+  // An update at G-1 that the tile's own clear overrides
+  function automatic void echo_updates();
+    drrm_model model;
+    model = models[0];
+    for (int o = 0; o < port_count; o++)
+      if (model.grant_valid[o]) begin
+        int i;
+        int c;
+        i = model.grant_input[o];
+        c = model.grant_class[o];
+        if (echo_before[i][c][o]) begin
+          injection_t echo;
+          echo.input_port  = i;
+          echo.class_id    = c;
+          echo.output_port = o;
+          echo.set         = 1;
+          echo.last        = 1;
+          echo.at_cycle    = cycle_count + 1;
+          echo.adopt       = 0;
+          injections.push_back(echo);
+          echo_before[i][c][o] = 0;
+        end
+      end
+  endfunction
+
+  // Link layer that answers in the grant cycle itself, from the grants that
+  // the model has already formed at t6
+  function automatic void link_predicted();
+    bit [63:0]  valid;
+    bit [127:0] class_bus;
+    bit [383:0] input_bus;
+    valid     = '0;
+    class_bus = '0;
+    input_bus = '0;
+    for (int o = 0; o < port_count; o++) begin
+      valid[o]            = models[0].grant_valid[o];
+      class_bus[2*o +: 2] = models[0].grant_class[o];
+      input_bus[6*o +: 6] = models[0].grant_input[o];
+    end
+    link_grants(valid, class_bus, input_bus, cycle_count + 1, models[0].slot);
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle checks of the core side
+  // ==========================================================================
+
+  function automatic void check_core();
+    bit grants_zero;
+    grants_zero = (grant_valid === '0);
+
+    if (rst_n === 1'b0) begin
+      if (core_state != CORE_IN_RESET) begin
+        core_state      = CORE_IN_RESET;
+        core_fall_cycle = cycle_count;
+        ready_low_seen  = 0;
+        link_cut();
+      end
+      core_low_count = core_low_count + 1;
+    end else begin
+      core_low_count = 0;
+      if (core_state == CORE_IN_RESET) begin
+        core_state      = CORE_RELEASED;
+        core_rise_cycle = cycle_count;
+        resets_seen     = resets_seen + 1;
+        report_all();
+      end
+    end
+
+    if (core_state == CORE_BEFORE)
+      return;
+
+    if (status_ready === 1'b0 && core_state != CORE_RUNNING)
+      ready_low_seen = 1;
+
+    // Reset in progress: the pipeline may still finish its slot
+    if (core_state == CORE_IN_RESET || core_state == CORE_RELEASED) begin
+      if (cycle_count - core_fall_cycle < CORE_RESET_CYCLES) begin
+        if (models.size() > 0) begin
+          compare_grants(1);
+          step_models();
+        end
+      end else begin
+        models.delete();
+        if (!grants_zero || grant_class !== '0 || grant_input !== '0)
+          fail("grant outputs not cleared by the core reset");
+        if (core_state == CORE_IN_RESET && status_ready !== 1'b0)
+          fail("status_ready high during the core reset");
+      end
+      if (core_state == CORE_RELEASED) begin
+        if (status_ready === 1'b1 && ready_low_seen) begin
+          if (cycle_count - core_rise_cycle > READY_LIMIT)
+            fail($sformatf("status_ready rose %0d cycles after rst_n", cycle_count - core_rise_cycle));
+          core_state    = CORE_RUNNING;
+          ready_updates = $countones(status_valid);
+          new_model();
+        end else if (cycle_count - core_rise_cycle >= READY_LIMIT) begin
+          fail("status_ready did not rise after the core reset");
+        end else if (status_ready !== 1'b0 && status_ready !== 1'b1) begin
+          fail("status_ready unknown after the core reset");
+        end
+      end
+      if (core_state != CORE_RUNNING)
+        return;
+    end
+
+    // Running
+    if (status_ready !== 1'b1)
+      fail("status_ready fell without a core reset");
+
+    if (models[0].phase == 7 && figure_from_slot >= 0 && models[0].slot >= figure_from_slot) begin
+      figure_slots = figure_slots + 1;
+      figure_grants = figure_grants + $countones(grant_valid);
+    end
+    if (!grants_zero) begin
+      if (last_grant_cycle >= 0 && cycle_count - last_grant_cycle > longest_grant_gap &&
+          figure_from_slot >= 0)
+        longest_grant_gap = cycle_count - last_grant_cycle;
+      last_grant_cycle = cycle_count;
+    end
+
+    compare_grants(0);
+    if (models[0].phase == 7 && !link_early)
+      link_grants(grant_valid, grant_class, grant_input, cycle_count, models[0].slot);
+    if (models[0].phase == 6 && link_early)
+      link_predicted();
+    if (models[0].phase == 5)
+      echo_updates();
+
+    step_models();
+
+    if (models[0].phase == 0) begin
+      fork_sram_test();
+      generate_traffic();
+    end
+  endfunction
+
+  // ==========================================================================
+  // AXI master
+  // ==========================================================================
+
+  function automatic bit core_quiet_for_axi();
+    return core_low_count >= 8;
+  endfunction
+
+  // Effects of a completed write handshake on the models
+  function automatic void write_effect(axi_command_t command);
+    if (!command.strb[0])
+      return;
+    case (command.addr)
+      ADDR_CONTROL:
+        if (command.data[0])
+          foreach (models[k])
+            models[k].clear_counters();
+      ADDR_AGE_LIMIT: begin
+        age_limit_register = command.data[3:0];
+        foreach (models[k])
+          models[k].age_limit = command.data[3:0];
+      end
+      ADDR_BIST_CONTROL:
+        if (command.data[0] && models.size() > 0)
+          start_sram_test();
+      default: ;
+    endcase
+  endfunction
+
+  // The test starts at the next slot boundary after the core takes the
+  // command, which may fall one slot later than the handshake suggests
+  function automatic void start_sram_test();
+    drrm_model added [$];
+    if (bist_active)
+      return;
+    bist_active = 1;
+    foreach (models[k]) begin
+      if (models[k].bist_running || models[k].bist_begin_slot >= models[k].slot)
+        continue;
+      begin
+        drrm_model later;
+        later = models[k].copy();
+        later.bist_begin_slot = models[k].slot + 2;
+        later.bist_end_slot   = -1;
+        added.push_back(later);
+      end
+      models[k].bist_begin_slot = models[k].slot + 1;
+      models[k].bist_end_slot   = -1;
+    end
+    foreach (added[k])
+      models.push_back(added[k]);
+    bist_forking   = 1;
+    bist_done_slot = -1;
+  endfunction
+
+  // BIST_STATUS reads narrow down when the test ended
+  function automatic void sram_status_seen(bit [31:0] value, int ar_cycle);
+    drrm_model kept [$];
+    int        busy_slot;
+    if (!bist_forking || models.size() == 0)
+      return;
+    if (value[0]) begin
+      busy_slot = models[0].slot - (cycle_count - (ar_cycle - 4)) / SLOT_CYCLES - 1;
+      foreach (models[k])
+        if (!(models[k].bist_end_slot >= 0 && models[k].bist_end_slot < busy_slot))
+          kept.push_back(models[k]);
+      if (kept.size() > 0)
+        models = kept;
+    end else if (value[1] && bist_done_slot < 0) begin
+      bist_done_slot = models[0].slot + 1;
+    end
+  endfunction
+
+  task automatic axi_master();
+    if (axi_rst_n === 1'b0) begin
+      axi_low_count      = axi_low_count + 1;
+      if (axi_low_count >= 4 && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1))
+        fail("AXI address ready during the AXI reset");
+      axi_started        = 1;
+      age_limit_register = 4;
+      foreach (models[k])
+        models[k].age_limit = 4;
+      if (write_state != 0) begin
+        write_result[write_command.id] = 2;
+        write_state = 0;
+      end
+      if (read_state != 0) begin
+        read_result[read_command.id] = 2;
+        read_state = 0;
+      end
+      s_axi_awvalid <= 0;
+      s_axi_wvalid  <= 0;
+      s_axi_bready  <= 0;
+      s_axi_arvalid <= 0;
+      s_axi_rready  <= 0;
+      return;
+    end
+    axi_low_count = 0;
+    if (!axi_started)
+      return;
+
+    // Slave outputs
+    if (core_quiet_for_axi() && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1))
+      fail("AXI address ready during the core reset");
+    if (s_axi_awready !== s_axi_wready)
+      fail("awready and wready differ");
+    if (s_axi_awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid))
+      fail("awready without both address and data valid");
+    if (s_axi_bvalid === 1'b1 && !(write_state == 2))
+      fail("bvalid without a write outstanding");
+    if (s_axi_rvalid === 1'b1 && !(read_state == 2))
+      fail("rvalid without a read outstanding");
+
+    // Write channel
+    if (write_state == 1) begin
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        aw_done = 1;
+        w_done  = 1;
+        write_effect(write_command);
+      end
+      if (cycle_count - write_start_cycle > AXI_TIMEOUT)
+        fail($sformatf("AXI write to 0x%03h not taken", write_command.addr));
+      if (aw_wait > 0)
+        aw_wait = aw_wait - 1;
+      if (w_wait > 0)
+        w_wait = w_wait - 1;
+      if (aw_done && w_done) begin
+        write_state = 2;
+        b_wait      = write_command.ready_delay;
+      end
+    end else if (write_state == 2) begin
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        if (s_axi_bresp !== 2'b00)
+          fail($sformatf("bresp %b", s_axi_bresp));
+        write_result[write_command.id] = 1;
+        write_state = 0;
+      end else begin
+        if (b_wait > 0)
+          b_wait = b_wait - 1;
+        if (cycle_count - write_start_cycle > AXI_TIMEOUT)
+          fail($sformatf("AXI write to 0x%03h got no response", write_command.addr));
+      end
+    end
+    if (write_state == 0 && write_queue.size() > 0) begin
+      write_command     = write_queue.pop_front();
+      write_state       = 1;
+      aw_done           = 0;
+      w_done            = 0;
+      aw_wait           = write_command.order == 2 ? write_command.gap : 0;
+      w_wait            = write_command.order == 1 ? write_command.gap : 0;
+      write_start_cycle = cycle_count;
+    end
+    s_axi_awvalid <= write_state == 1 && !aw_done && aw_wait == 0;
+    s_axi_wvalid  <= write_state == 1 && !w_done && w_wait == 0;
+    s_axi_awaddr  <= write_command.addr;
+    s_axi_wdata   <= write_command.data;
+    s_axi_wstrb   <= write_command.strb;
+    s_axi_bready  <= write_state == 2 && b_wait == 0;
+
+    // Read channel
+    if (read_state == 1) begin
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        read_state = 2;
+        r_wait     = read_command.ready_delay;
+        read_ar_cycle[read_command.id] = cycle_count;
+        if (read_command.addr >= ADDR_GRANT_COUNT && read_command.addr < 12'h200 && models.size() > 0)
+          read_count_low = models[0].count[(read_command.addr - ADDR_GRANT_COUNT) >> 2];
+      end else if (cycle_count - read_start_cycle > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of 0x%03h not taken", read_command.addr));
+      end
+    end else if (read_state == 2) begin
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        if (s_axi_rresp !== 2'b00)
+          fail($sformatf("rresp %b", s_axi_rresp));
+        if ($isunknown(s_axi_rdata))
+          fail($sformatf("read of 0x%03h returned unknown bits", read_command.addr));
+        read_result[read_command.id] = 1;
+        read_value[read_command.id]  = s_axi_rdata;
+        if (read_command.addr >= ADDR_GRANT_COUNT && read_command.addr < 12'h200 && models.size() > 0) begin
+          read_low[read_command.id]  = read_count_low;
+          read_high[read_command.id] = models[0].count[(read_command.addr - ADDR_GRANT_COUNT) >> 2];
+        end
+        if (read_command.addr == ADDR_BIST_STATUS)
+          sram_status_seen(s_axi_rdata, read_ar_cycle[read_command.id]);
+        read_state = 0;
+      end else begin
+        if (r_wait > 0)
+          r_wait = r_wait - 1;
+        if (cycle_count - read_start_cycle > AXI_TIMEOUT)
+          fail($sformatf("AXI read of 0x%03h got no data", read_command.addr));
+      end
+    end
+    if (read_state == 0 && read_queue.size() > 0) begin
+      read_command     = read_queue.pop_front();
+      read_state       = 1;
+      read_start_cycle = cycle_count;
+    end
+    s_axi_arvalid <= read_state == 1;
+    s_axi_araddr  <= read_command.addr;
+    s_axi_rready  <= read_state == 2 && r_wait == 0;
+  endtask
+
+  // ==========================================================================
+  // Clocked bench
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle_count = cycle_count + 1;
+    axi_rise    = ~axi_rise;
+    if (cycle_count > cycle_limit)
+      fail("watchdog: the run did not finish");
+
+    check_core();
+    if (core_state != CORE_BEFORE)
+      settle_status();
+    drive_status();
+    if (axi_rise)
+      axi_master();
+  end
+
+  // ==========================================================================
+  // Test sequences
+  // ==========================================================================
+
+  // The sequences live in a class, so that simulators call them rather than
+  // copying them into every caller
+  class bench_tests;
+
+    // ==========================================================================
+    // Test helpers
+    // ==========================================================================
+
+    task wait_cycles(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    task wait_slots(int count);
+      repeat (count * SLOT_CYCLES) @(negedge clk);
+    endtask
+
+    task wait_phase(int phase);
+      while (core_state != CORE_RUNNING || models[0].phase != phase)
+        @(negedge clk);
+    endtask
+
+    task axi_write(input bit [11:0] addr, input bit [31:0] data,
+                             input bit [3:0] strb = 4'hF, input int order = 0,
+                             input int gap = 0, input int ready_delay = 0);
+      int id;
+      id = start_write(addr, data, strb, order, gap, ready_delay);
+      wait_write(id);
+    endtask
+
+    function int start_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb,
+                                       int order, int gap, int ready_delay);
+      axi_command_t command;
+      command.id          = next_id;
+      command.addr        = addr;
+      command.data        = data;
+      command.strb        = strb;
+      command.order       = order;
+      command.gap         = gap;
+      command.ready_delay = ready_delay;
+      write_result[next_id] = 0;
+      write_queue.push_back(command);
+      next_id = next_id + 1;
+      return command.id;
+    endfunction
+
+    function int start_read(bit [11:0] addr, int ready_delay);
+      axi_command_t command;
+      command.id          = next_id;
+      command.addr        = addr;
+      command.data        = '0;
+      command.strb        = '0;
+      command.order       = 0;
+      command.gap         = 0;
+      command.ready_delay = ready_delay;
+      read_result[next_id] = 0;
+      read_low[next_id]    = -1;
+      read_high[next_id]   = -1;
+      read_queue.push_back(command);
+      next_id = next_id + 1;
+      return command.id;
+    endfunction
+
+    task wait_write(int id);
+      while (write_result[id] == 0)
+        @(negedge clk);
+    endtask
+
+    task wait_read(int id);
+      while (read_result[id] == 0)
+        @(negedge clk);
+    endtask
+
+    task axi_read(input bit [11:0] addr, output bit [31:0] data, input int ready_delay = 0);
+      int id;
+      id = start_read(addr, ready_delay);
+      wait_read(id);
+      if (read_result[id] != 1)
+        fail($sformatf("read of 0x%03h was dropped", addr));
+      data = read_value[id];
+    endtask
+
+    task expect_read(bit [11:0] addr, bit [31:0] expected);
+      bit [31:0] value;
+      axi_read(addr, value);
+      if (value !== expected)
+        fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", addr, value, expected));
+    endtask
+
+    // Counters against the model, after the traffic has drained
+    task check_counters();
+      bit [31:0] value;
+      for (int p = 0; p < port_count; p++) begin
+        axi_read(ADDR_GRANT_COUNT + 12'(4 * p), value);
+        if (value !== models[0].count[p])
+          fail($sformatf("GRANT_COUNT[%0d] reads %0d, expected %0d", p, value, models[0].count[p]));
+      end
+    endtask
+
+    function void clear_traffic();
+      flows.delete();
+      arrivals.delete();
+      random_load           = 0;
+      random_flush_permille = 0;
+      random_bogus_permille = 0;
+    endfunction
+
+    function void add_flow(int i, int c, int o, int min_length, int max_length);
+      flow_t flow;
+      flow.input_port  = i;
+      flow.class_id    = c;
+      flow.output_port = o;
+      flow.min_length  = min_length;
+      flow.max_length  = max_length;
+      flows.push_back(flow);
+    endfunction
+
+    function void drop_flows_of(int i, int c, int o);
+      for (int k = flows.size() - 1; k >= 0; k--)
+        if (flows[k].input_port == i && flows[k].class_id == c && flows[k].output_port == o)
+          flows.delete(k);
+    endfunction
+
+    function void arrive(int i, int c, int o, int length, int at_slot);
+      arrival_t arrival;
+      arrival.input_port  = i;
+      arrival.class_id    = c;
+      arrival.output_port = o;
+      arrival.length      = length;
+      arrival.at_slot     = at_slot;
+      arrivals.push_back(arrival);
+    endfunction
+
+    function void show_backlog();
+      int shown;
+      shown = 0;
+      $display("  model hold %h busy %h, aged grants %0d", models[0].hold, models[0].busy, models[0].aged_grants);
+      for (int i = 0; i < port_count; i++)
+        for (int c = 0; c < class_slots; c++)
+          for (int o = 0; o < port_count; o++)
+            if ((head_left[i][c][o] != 0 || backlog_count[i][c][o] != 0 || flushing[i][c][o] ||
+                 update_ready[i][c][o] >= 0 || models[0].ne[i][c][o]) && shown < 8) begin
+              $display("  VOQ %0d/%0d/%0d: cells %0d, packets behind %0d, flushing %0d, update %0d, model ne %0d last %0d hold %0d",
+                       i, c, o, head_left[i][c][o], backlog_count[i][c][o], flushing[i][c][o],
+                       update_ready[i][c][o], models[0].ne[i][c][o], models[0].last[i][c][o], models[0].hold[i]);
+              shown = shown + 1;
+            end
+    endfunction
+
+    function bit link_empty();
+      for (int p = 0; p < port_count; p++)
+        if (update_count[p] != 0 || in_flight[p])
+          return 0;
+      for (int i = 0; i < port_count; i++)
+        for (int c = 0; c < class_slots; c++)
+          for (int o = 0; o < port_count; o++)
+            if (head_left[i][c][o] != 0 || backlog_count[i][c][o] != 0 || flushing[i][c][o])
+              return 0;
+      return arrivals.size() == 0 && injections.size() == 0;
+    endfunction
+
+    // Stop offering packets and wait until every VOQ and hold is empty
+    task drain(int limit_slots = 400, bit flush_all = 0);
+      int waited;
+      clear_traffic();
+      if (flush_all) begin
+        wait_slots(1);
+        for (int i = 0; i < port_count; i++)
+          for (int c = 0; c < class_slots; c++)
+            for (int o = 0; o < port_count; o++)
+              if (head_left[i][c][o] > 0)
+                flush_voq(i, c, o);
+      end
+      waited = 0;
+      while (!(link_empty() && models.size() > 0 && models[0].idle())) begin
+        wait_slots(1);
+        waited = waited + 1;
+        if (waited > limit_slots) begin
+          show_backlog();
+          fail("traffic did not drain");
+        end
+      end
+      wait_slots(2);
+      for (int i = 0; i < port_count; i++)
+        for (int c = 0; c < class_slots; c++)
+          for (int o = 0; o < port_count; o++)
+            last_grant_slot[i][c][o] = -1;
+    endtask
+
+    function void set_link(int answer_low, int answer_high, int last_low, int last_high);
+      answer_min = answer_low;
+      answer_max = answer_high;
+      last_min   = last_low;
+      last_max   = last_high;
+    endfunction
+
+    // Resets of exactly the given length, starting offset_ns after a clk edge
+    task pulse_core_reset(int cycles, real offset_ns);
+      @(posedge clk);
+      #(offset_ns);
+      rst_n = 0;
+      #(cycles * period_ns);
+      rst_n = 1;
+    endtask
+
+    task pulse_axi_reset(int cycles, real offset_ns);
+      @(posedge axi_clk);
+      #(offset_ns);
+      axi_rst_n = 0;
+      #(cycles * 2.0 * period_ns);
+      axi_rst_n = 1;
+    endtask
+
+    task pulse_both_resets(real offset_ns);
+      @(posedge axi_clk);
+      #(offset_ns);
+      rst_n     = 0;
+      axi_rst_n = 0;
+      #(CORE_RESET_CYCLES * period_ns);
+      rst_n = 1;
+      #((2 * AXI_RESET_CYCLES - CORE_RESET_CYCLES) * period_ns);
+      axi_rst_n = 1;
+    endtask
+
+    task wait_running(int limit = 200);
+      int waited;
+      waited = 0;
+      while (core_state != CORE_RUNNING) begin
+        @(negedge clk);
+        waited = waited + 1;
+        if (waited > limit)
+          fail("core did not come out of reset");
+      end
+    endtask
+
+    function void make_bogus(int i, int c, int o, int at_cycle, bit adopt);
+      injection_t bogus;
+      bogus.input_port  = i;
+      bogus.class_id    = c;
+      bogus.output_port = o;
+      bogus.set         = 1;
+      bogus.last        = 1;
+      bogus.at_cycle    = at_cycle;
+      bogus.adopt       = adopt;
+      injections.push_back(bogus);
+    endfunction
+
+    // ==========================================================================
+    // Start of every run
+    // ==========================================================================
+
+    task power_up();
+      bit [31:0] value;
+      rst_n     = 1;
+      axi_rst_n = 1;
+      #(0.2);
+      rst_n     = 0;
+      axi_rst_n = 0;
+      #(20 * period_ns);
+      rst_n     = 1;
+      axi_rst_n = 1;
+      wait_running();
+
+      axi_read(ADDR_PARAMS, value);
+      if (value[7:0] !== 8'd64 || value[9:8] == 2'd0 || value[31:10] !== '0)
+        fail($sformatf("PARAMS reads 0x%08h", value));
+      classes = value[9:8];
+      foreach (models[k])
+        models[k].classes = classes;
+    endtask
+
+    task finish_run();
+      if (models.size() == 0)
+        fail("no model left at the end of the run");
+      if (errors != 0)
+        fail("errors were reported");
+      $display("Run %s: %0d cycles, %0d grants, %0d cells, %0d to aged inputs, %0d core resets",
+               test_name, cycle_count, grants_seen, cells_sent, models[0].aged_grants, resets_seen);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // ==========================================================================
+    // Run: workload
+    // ==========================================================================
+
+    // Every input saturated with one-cell class 0 packets to every output
+    task run_workload();
+      cycle_limit = 12000;
+      set_link(1, 1, 1, 1);
+      flow_backlog = 2;
+      for (int i = 0; i < port_count; i++)
+        for (int o = 0; o < port_count; o++)
+          add_flow(i, 0, o, 1, 1);
+      figure_from_slot = 200;
+      wait_slots(600);
+      figure_from_slot = 1 << 30;
+
+      $display("FIGURE matched_pct %0.2f", 100.0 * figure_grants / (64.0 * figure_slots));
+      $display("FIGURE slot_cycles %0d", longest_grant_gap);
+      if (100.0 * figure_grants / (64.0 * figure_slots) < 99.0)
+        fail("full load matched fewer than 99% of ports");
+      if (longest_grant_gap != SLOT_CYCLES)
+        fail($sformatf("slots %0d cycles apart under full load", longest_grant_gap));
+    endtask
+
+    // ==========================================================================
+    // Run: idle
+    // ==========================================================================
+
+    task run_idle();
+      cycle_limit = 6000;
+      wait_slots(300);
+      if (grants_seen != 0)
+        fail("grants without traffic");
+      expect_read(ADDR_ID, ID_VALUE);
+    endtask
+
+    // ==========================================================================
+    // Run: partial
+    // ==========================================================================
+
+    // Ports 0 to 15 exchange one-cell packets, the rest stay idle
+    task run_partial();
+      cycle_limit = 9000;
+      set_link(1, 1, 1, 1);
+      flow_backlog = 2;
+      for (int i = 0; i < 16; i++)
+        for (int o = 0; o < 16; o++)
+          add_flow(i, 0, o, 1, 1);
+      wait_slots(400);
+      for (int o = 16; o < port_count; o++)
+        if (models[0].count[o] != 0)
+          fail($sformatf("output %0d granted in the partial load", o));
+    endtask
+
+    // ==========================================================================
+    // Run: packets
+    // ==========================================================================
+
+    task run_packets();
+      int start_slot;
+      cycle_limit = 30000;
+
+      // Busy map in tiles that no grant addresses
+      set_link(1, 1, 1, 1);
+      flow_backlog = 1;
+      void'(add_packet(0, 0, 0, 40));
+      wait_slots(5);
+      begin
+        int report_slot;
+        wait_phase(1);
+        report_slot = models[0].slot;
+        void'(add_packet(8, 0, 0, 1));
+        void'(add_packet(8, 0, 1, 1));
+        wait_slots(3);
+        if (last_grant_slot[8][0][1] != report_slot + 1)
+          fail("input 8 was not matched to output 1 while output 0 was held");
+      end
+      drain();
+
+      // One-cell flows answered at G+1, matched in every slot
+      set_link(1, 1, 1, 1);
+      flow_backlog = 3;
+      for (int i = 0; i < port_count; i++) begin
+        add_flow(i, 0, (i + 5) % PORTS, 1, 1);
+        every_slot[i][0][(i + 5) % PORTS] = 1;
+      end
+      wait_slots(40);
+      drain();
+      for (int i = 0; i < port_count; i++)
+        every_slot[i][0][(i + 5) % PORTS] = 0;
+
+      // Answers at G stand after the tile's own clear
+      link_early = 1;
+      set_link(0, 0, 0, 0);
+      flow_backlog = 3;
+      for (int i = 0; i < port_count; i++) begin
+        add_flow(i, 0, (i + 9) % PORTS, 1, 1);
+        every_slot[i][0][(i + 9) % PORTS] = 1;
+      end
+      wait_slots(30);
+      drain();
+      link_early = 0;
+      for (int i = 0; i < port_count; i++)
+        every_slot[i][0][(i + 9) % PORTS] = 0;
+
+      // An update at G-1 is lost to the tile's own clear
+      set_link(1, 1, 1, 1);
+      for (int i = 0; i < 8; i++) begin
+        void'(add_packet(i, 0, 20 + i, 1));
+        echo_before[i][0][20 + i] = 1;
+      end
+      wait_slots(6);
+      drain();
+
+      // Multi-cell packets held back to back at every output
+      set_link(1, 3, 1, LAST_WINDOW);
+      flow_backlog = 2;
+      for (int i = 0; i < port_count; i++)
+        add_flow(i, 0, (i * 7 + 3) % PORTS, 2, 8);
+      wait_slots(80);
+      drain();
+
+      // Slow link layer inside the windows
+      set_link(6, 30, LAST_WINDOW, LAST_WINDOW);
+      flow_backlog = 2;
+      for (int i = 0; i < 32; i++) begin
+        add_flow(i, 0, (i + 1) % 32, 2, 6);
+        add_flow(i, 0, (i + 2) % 32, 1, 1);
+      end
+      wait_slots(80);
+      drain();
+
+      // R6: clears of held VOQs and clears after the request
+      set_link(1, 4, 1, LAST_WINDOW);
+      flow_backlog = 1;
+      for (int i = 0; i < 16; i++)
+        add_flow(i, 0, 16 + i, 10, 20);
+      wait_slots(4);
+      for (int round = 0; round < 30; round++) begin
+        int i;
+        int phase_wanted;
+        i = random_range(0, 15);
+        phase_wanted = random_range(0, 9);
+        wait_phase(phase_wanted);
+        if (head_left[i][0][16 + i] > 0)
+          flush_voq(i, 0, 16 + i);
+        wait_slots(random_range(1, 3));
+      end
+      drain();
+
+      // R1: sparse one-cell and multi-cell traffic, every grant on a full VOQ
+      set_link(1, 12, 1, LAST_WINDOW);
+      random_in_low        = 0;
+      random_in_high       = PORTS - 1;
+      random_out_low       = 0;
+      random_out_high      = PORTS - 1;
+      random_long_permille = 400;
+      random_long_max      = 6;
+      random_load          = 60;
+      wait_slots(120);
+      drain();
+
+      // A packet is reported only once it is stored completely
+      set_link(1, 1, 1, 1);
+      start_slot = current_slot();
+      void'(add_packet(40, 0, 41, 3));
+      arrive(40, 0, 41, 4, start_slot + 20);
+      arrive(40, 0, 41, 1, start_slot + 40);
+      wait_slots(60);
+      if (last_grant_slot[40][0][41] < start_slot + 40)
+        fail("packets arriving later on one VOQ were not all served");
+      drain();
+
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: classes
+    // ==========================================================================
+
+    task run_classes();
+      int served;
+      cycle_limit = 16000;
+      set_link(1, 1, 1, 1);
+      flow_backlog = 2;
+
+      // R2: a lower class that loses to a higher one moves on to output 5
+      add_flow(2, 0, 0, 1, 1);
+      add_flow(3, 0, 0, 1, 1);
+      if (classes > 1) begin
+        add_flow(1, 1, 0, 1, 1);
+        add_flow(1, 1, 5, 1, 1);
+      end
+      wait_slots(40);
+      if (classes > 1) begin
+        served = models[0].count[5];
+        if (served < 15)
+          fail($sformatf("output 5 served input 1 only %0d times in 40 slots", served));
+      end
+      drain();
+
+      // Class select at requests and at outputs, and a held lower class
+      if (classes > 1) begin
+        add_flow(10, 1, 20, 1, 1);
+        add_flow(10, 0, 21, 1, 1);
+        add_flow(30, 1, 40, 1, 1);
+        add_flow(31, 0, 40, 1, 1);
+        add_flow(50, 0, 60, 1, 1);
+        add_flow(51, 0, 60, 1, 1);
+        add_flow(50, 0, 61, 1, 1);
+        void'(add_packet(12, 1, 13, 20));
+        wait_slots(3);
+        add_flow(12, 0, 14, 1, 1);
+        add_flow(15, 0, 13, 1, 1);
+        if (classes > 2) begin
+          add_flow(33, 2, 40, 1, 1);
+          add_flow(34, 2, 41, 2, 4);
+          add_flow(35, 1, 41, 1, 1);
+        end
+        wait_slots(60);
+        drain();
+      end
+
+      // Updates of classes at or above CLASSES are ignored
+      random_bogus_permille = 800;
+      wait_slots(40);
+      drain();
+
+      // Mixed classes and lengths
+      set_link(1, 5, 1, LAST_WINDOW);
+      random_in_low        = 0;
+      random_in_high       = PORTS - 1;
+      random_out_low       = 0;
+      random_out_high      = 15;
+      random_long_permille = 300;
+      random_long_max      = 5;
+      random_load          = 200;
+      wait_slots(150);
+      drain();
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: ageing
+    // ==========================================================================
+
+    // A contest for output o one slot after a visit of o (offset 1), or in
+    // the slot of the visit (offset 0), is won by the waiting input only if
+    // that visit has already made it aged, so visit slots are checked exactly.
+    // The waiting input is refused once, then waits while the holder keeps o.
+    // After a later visit (sweeps 1) it has not been refused again, so that
+    // visit must return it to age zero.
+    task probe_visit(int o, int holder, int rival, int waiter, int offset, bit waiter_wins,
+                     int sweeps = 0);
+      int visit_slot;
+      int contest_slot;
+      int waited;
+      while (models[0].clear_rows_left == 0 && models[0].next_visit_slot(o) < current_slot() + 10)
+        wait_slots(1);
+      void'(add_packet(holder, 0, o, 400));
+      void'(add_packet(waiter, 0, o, 1));
+      waited = 0;
+      while (!(models[0].busy[o] && models[0].copy_input[o] == holder)) begin
+        wait_slots(1);
+        waited = waited + 1;
+        if (waited > 20)
+          fail($sformatf("input %0d did not take output %0d", holder, o));
+      end
+      void'(add_packet(rival, 0, o, 1));
+      wait_slots(2);
+
+      visit_slot = models[0].next_visit_slot(o);
+      if (visit_slot < current_slot() + 4)
+        visit_slot = visit_slot + SWEEP_SLOTS;
+      visit_slot   = visit_slot + sweeps * SWEEP_SLOTS;
+      contest_slot = visit_slot + offset;
+      while (!(models[0].slot == contest_slot - 1 && models[0].phase == 1))
+        @(negedge clk);
+      flush_voq(holder, 0, o);
+      wait_slots(3);
+      if (last_grant_slot[waiter_wins ? waiter : rival][0][o] != contest_slot)
+        fail($sformatf("contest for output %0d after the visit in slot %0d went the other way", o, visit_slot));
+    endtask
+
+    // The waiting input wins output o alone in the slot of a visit, which
+    // leaves its age at zero, so the rival after it wins the next contest.
+    // An age that missed that grant would make the waiting input aged.
+    task probe_visit_grant(int o, int holder, int waiter, int rival);
+      int visit_slot;
+      int waited;
+      while (models[0].clear_rows_left == 0 && models[0].next_visit_slot(o) < current_slot() + 10)
+        wait_slots(1);
+      void'(add_packet(holder, 0, o, 400));
+      void'(add_packet(waiter, 0, o, 1));
+      void'(add_packet(waiter, 0, o, 1));
+      waited = 0;
+      while (!(models[0].busy[o] && models[0].copy_input[o] == holder)) begin
+        wait_slots(1);
+        waited = waited + 1;
+        if (waited > 20)
+          fail($sformatf("input %0d did not take output %0d", holder, o));
+      end
+      wait_slots(2);
+
+      visit_slot = models[0].next_visit_slot(o);
+      if (visit_slot < current_slot() + 4)
+        visit_slot = visit_slot + SWEEP_SLOTS;
+      while (!(models[0].slot == visit_slot - 1 && models[0].phase == 1))
+        @(negedge clk);
+      flush_voq(holder, 0, o);
+      void'(add_packet(rival, 0, o, 1));
+      wait_slots(4);
+      if (last_grant_slot[rival][0][o] != visit_slot + 1)
+        fail($sformatf("input %0d did not win output %0d after the visit in slot %0d", rival, o, visit_slot));
+    endtask
+
+    task run_ageing();
+      int wait_bound;
+      cycle_limit = 40000;
+      set_link(1, 1, 1, 1);
+      flow_backlog = 2;
+
+      // A refusal before the clearing pass visits its row is still counted
+      // at the first visit after the pass
+      axi_write(ADDR_AGE_LIMIT, 1);
+      add_flow(60, 0, 60, 1, 1);
+      probe_visit(36, 36, 37, 38, 1, 1);
+      drain();
+      wait_slots(SWEEP_SLOTS + 4);
+
+      // 20 inputs on one output wait their turn and never age to 15
+      axi_write(ADDR_AGE_LIMIT, 15);
+      for (int i = 30; i < 50; i++)
+        add_flow(i, 0, 0, 1, 1);
+      for (int round = 0; round < 20; round++)
+        arrive(random_range(50, 63), 0, 0, 1, current_slot() + 64 + 7 * round);
+      wait_slots(240);
+      if (models[0].highest_age() >= 15)
+        fail("an input on a shared output aged to 15");
+      drain();
+
+      // Ages fall back to zero before the limit changes
+      wait_slots(2 * SWEEP_SLOTS + 4);
+      if (models[0].highest_age() != 0)
+        fail("ages did not return to zero while idle");
+      axi_write(ADDR_AGE_LIMIT, 1);
+
+      // R3: two inputs on one output, with an occasional third
+      add_flow(1, 0, 0, 1, 1);
+      add_flow(2, 0, 0, 1, 1);
+      for (int o = 0; o < 8; o++)
+        add_flow(3, 0, o, 1, 1);
+      wait_slots(160);
+      drain();
+
+      // R3: eight inputs on one output, with occasional others
+      for (int i = 8; i < 16; i++)
+        add_flow(i, 0, 8, 1, 1);
+      for (int o = 8; o < 24; o++) begin
+        add_flow(20, 0, o, 1, 1);
+        add_flow(21, 0, o, 1, 2);
+      end
+      wait_slots(200);
+      drain();
+
+      // Back-to-back five-cell packets on output 0 and an input waiting for it
+      set_link(1, 1, 1, LAST_WINDOW);
+      add_flow(20, 0, 0, 5, 5);
+      add_flow(21, 0, 0, 1, 1);
+      add_flow(22, 0, 0, 5, 5);
+      for (int o = 1; o < 6; o++)
+        add_flow(23, 0, o, 1, 1);
+      add_flow(23, 0, 0, 1, 1);
+      wait_slots(200);
+
+      // Visit slots, after a restart of the sweep from idle
+      drain();
+      wait_slots(SWEEP_SLOTS + 10);
+      add_flow(60, 0, 60, 1, 1);
+      add_flow(61, 0, 61, 1, 1);
+      wait_slots(random_range(3, 30));
+      probe_visit(40, 24, 25, 26, 1, 1);
+      probe_visit(50, 27, 28, 29, 0, 0);
+      probe_visit(45, 33, 34, 35, 1, 1);
+      probe_visit(44, 14, 15, 16, 1, 0, 1);
+      probe_visit(3, 17, 18, 19, 1, 0, 1);
+      probe_visit_grant(9, 2, 5, 7);
+      probe_visit_grant(27, 10, 12, 13);
+      probe_visit_grant(58, 40, 49, 52);
+
+      // Longest wait between grants of a flow that stayed queued
+      wait_bound = 2 * SWEEP_SLOTS;
+      for (int i = 0; i < port_count; i++)
+        for (int o = 0; o < port_count; o++)
+          if (longest_wait[i][0][o] > wait_bound)
+            fail($sformatf("input %0d waited %0d slots for output %0d", i, longest_wait[i][0][o], o));
+      drain();
+      if (models[0].aged_grants == 0)
+        fail("no grant went to an aged input");
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: axi
+    // ==========================================================================
+
+    task run_axi();
+      bit [11:0] unmapped [8];
+      int        ids [$];
+      unmapped = '{12'h018, 12'h01C, 12'h020, 12'h0FC, 12'h200, 12'h204, 12'h800, 12'hFFC};
+      cycle_limit = 30000;
+
+      expect_read(ADDR_ID, ID_VALUE);
+      expect_read(ADDR_AGE_LIMIT, 32'd4);
+      expect_read(ADDR_BIST_STATUS, 32'd0);
+      expect_read(ADDR_CONTROL, 32'd0);
+      expect_read(ADDR_BIST_CONTROL, 32'd0);
+
+      // Unmapped addresses
+      foreach (unmapped[k]) begin
+        axi_write(unmapped[k], 32'hFFFF_FFFF);
+        expect_read(unmapped[k], 32'd0);
+      end
+      axi_write(ADDR_ID, 32'h0);
+      axi_write(ADDR_PARAMS, 32'h0);
+      axi_write(ADDR_GRANT_COUNT + 12'h010, 32'h1234);
+      expect_read(ADDR_ID, ID_VALUE);
+      expect_read(ADDR_AGE_LIMIT, 32'd4);
+      expect_read(ADDR_BIST_STATUS, 32'd0);
+
+      // Byte strobes and field width
+      axi_write(ADDR_AGE_LIMIT, 32'hFFFF_FFF7, 4'b1110);
+      expect_read(ADDR_AGE_LIMIT, 32'd4);
+      axi_write(ADDR_AGE_LIMIT, 32'hFFFF_FFF6, 4'b0001);
+      expect_read(ADDR_AGE_LIMIT, 32'd6);
+      axi_write(ADDR_AGE_LIMIT, 32'h0000_0009, 4'b1111, 1, 2);
+      expect_read(ADDR_AGE_LIMIT, 32'd9);
+      axi_write(ADDR_AGE_LIMIT, 32'h0000_0004, 4'b1111, 2, 3, 2);
+      expect_read(ADDR_AGE_LIMIT, 32'd4);
+      axi_write(ADDR_BIST_CONTROL, 32'h0000_0001, 4'b0000);
+      axi_write(ADDR_BIST_CONTROL, 32'hFFFF_FFFE, 4'b1111);
+      wait_cycles(20);
+      expect_read(ADDR_BIST_STATUS, 32'd0);
+
+      // Counters of every port against the model
+      set_link(1, 1, 1, 1);
+      flow_backlog = 1;
+      for (int o = 0; o < port_count; o++)
+        for (int n = 0; n <= o % 5; n++)
+          arrive((o * 3 + n) % PORTS, 0, o, 1, current_slot() + 2 + n);
+      wait_slots(12);
+      drain();
+      check_counters();
+
+      // A counter clear needs bit 0 in a strobed byte
+      axi_write(ADDR_CONTROL, 32'h0000_0001, 4'b1110);
+      check_counters();
+      axi_write(ADDR_CONTROL, 32'h0000_0001, 4'b0001);
+      check_counters();
+
+      // Counts during traffic may include the grant of the read's own cycle
+      for (int i = 0; i < port_count; i++)
+        add_flow(i, 0, (i + 17) % PORTS, 1, 1);
+      flow_backlog = 2;
+      wait_slots(10);
+      for (int p = 0; p < port_count; p += 5) begin
+        int id;
+        id = start_read(ADDR_GRANT_COUNT + 12'(4 * p), p % 3);
+        wait_read(id);
+        if (int'(read_value[id]) < read_low[id] - 1 || int'(read_value[id]) > read_high[id] + 1)
+          fail($sformatf("GRANT_COUNT[%0d] reads %0d during traffic, model %0d to %0d",
+                         p, read_value[id], read_low[id], read_high[id]));
+      end
+
+      // Back-to-back and concurrent transfers
+      for (int k = 0; k < 6; k++) begin
+        ids.push_back(start_read(ADDR_ID, 0));
+        ids.push_back(start_write(ADDR_AGE_LIMIT, 4, 4'hF, k % 3, k % 2, 0));
+      end
+      foreach (ids[k]) begin
+        if (k % 2 == 0) begin
+          wait_read(ids[k]);
+          if (read_value[ids[k]] !== ID_VALUE)
+            fail("back-to-back read of ID");
+        end else begin
+          wait_write(ids[k]);
+        end
+      end
+      ids.delete();
+      for (int k = 0; k < 8; k++)
+        ids.push_back(start_read(ADDR_GRANT_COUNT + 12'(4 * k), 0));
+      foreach (ids[k])
+        wait_read(ids[k]);
+      drain();
+      check_counters();
+      expect_read(ADDR_PARAMS, {22'd0, 2'(classes), 8'd64});
+    endtask
+
+    // ==========================================================================
+    // Run: resets
+    // ==========================================================================
+
+    function bit any_hold();
+      return models.size() > 0 && models[0].hold != 0;
+    endfunction
+
+    task mid_traffic();
+      set_link(1, 4, 1, LAST_WINDOW);
+      flow_backlog          = 2;
+      random_in_low         = 0;
+      random_in_high        = PORTS - 1;
+      random_out_low        = 0;
+      random_out_high       = PORTS - 1;
+      random_long_permille  = 500;
+      random_long_max       = 12;
+      random_load           = 150;
+    endtask
+
+    // R4: every reset here lasts exactly its minimum length, and the model
+    // starts from cleared state after it, so the grants that follow show
+    // that gated flops were reset too
+    task run_resets();
+      int id;
+      cycle_limit = 30000;
+      mid_traffic();
+      wait_slots(40);
+
+      // R5: core reset alone at its minimum length while pairs are held
+      while (!any_hold())
+        wait_slots(1);
+      wait_phase(3);
+      pulse_core_reset(CORE_RESET_CYCLES, 0.3);
+      if (status_ready !== 1'b0)
+        fail("status_ready high right after the core reset");
+      make_bogus(60, 0, 61, cycle_count + 2, 1);
+      id = start_read(ADDR_AGE_LIMIT, 0);
+      wait_running();
+      if (ready_updates == 0)
+        fail("no status update in the first cycle of status_ready");
+      wait_read(id);
+      if (read_value[id] !== 32'd4)
+        fail("AGE_LIMIT changed by the core reset");
+      wait_slots(30);
+      if (grants_seen == 0 || models[0].grants_total == 0)
+        fail("matching did not resume after the core reset");
+
+      // Core reset with updates dropped while status_ready is low
+      wait_phase(8);
+      pulse_core_reset(CORE_RESET_CYCLES + 3, 0.6);
+      for (int k = 1; k <= 4; k++)
+        make_bogus(k, 0, 50 + k, cycle_count + 1 + k, 1);
+      wait_running();
+      wait_slots(20);
+
+      // AXI reset alone in mid-traffic: matching goes on and the counters
+      // keep their counts
+      id = start_read(ADDR_ID, 3);
+      wait_cycles(2);
+      pulse_axi_reset(AXI_RESET_CYCLES, 0.2);
+      if (models.size() == 0 || core_state != CORE_RUNNING)
+        fail("core stopped during the AXI reset");
+      id = start_write(ADDR_AGE_LIMIT, 4, 4'hF, 0, 0, 0);
+      make_bogus(62, 0, 63, cycle_count + 2, 1);
+      wait_write(id);
+      if (write_result[id] != 1)
+        fail("write after the AXI reset dropped");
+      expect_read(ADDR_AGE_LIMIT, 32'd4);
+      expect_read(ADDR_ID, ID_VALUE);
+      wait_slots(10);
+      drain();
+      check_counters();
+      mid_traffic();
+      wait_slots(20);
+
+      // Both resets together at their minimum lengths
+      pulse_both_resets(0.4);
+      id = start_read(ADDR_ID, 0);
+      make_bogus(33, 0, 34, cycle_count + 2, 1);
+      wait_running();
+      wait_read(id);
+      if (read_value[id] !== ID_VALUE)
+        fail("ID after both resets");
+      wait_slots(30);
+
+      // Core reset with the first update in the first ready cycle
+      wait_phase(5);
+      pulse_core_reset(CORE_RESET_CYCLES, period_ns - 0.005);
+      wait_running();
+      if (ready_updates == 0)
+        fail("no status update in the first cycle of status_ready");
+      wait_slots(20);
+      drain();
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: reset_axi
+    // ==========================================================================
+
+    // Cycles from the start of one transfer to its response
+    task transfer_length(bit write, output int cycles);
+      int id;
+      int start;
+      start = cycle_count;
+      if (write) begin
+        id = start_write(ADDR_AGE_LIMIT, 4, 4'hF, 0, 0, 0);
+        wait_write(id);
+      end else begin
+        id = start_read(ADDR_AGE_LIMIT, 0);
+        wait_read(id);
+      end
+      cycles = cycle_count - start;
+    endtask
+
+    // R8: each reset in each cycle of a write and of a read. A core reset
+    // only delays the transfer, an AXI reset drops it and restores the limit.
+    // The transfer right after the reset is a read, taken in either order
+    // with a delayed write.
+    task reset_during_transfer(bit write, bit core, int offset, real edge_ns);
+      int        id;
+      int        next;
+      bit [3:0]  limit;
+      limit = 4'(random_range(5, 14));
+      @(negedge clk);
+      if (write)
+        id = start_write(ADDR_AGE_LIMIT, 32'(limit), 4'hF, offset % 3, offset % 2, 0);
+      else
+        id = start_read(ADDR_AGE_LIMIT, offset % 2);
+      wait_cycles(offset);
+      if (core)
+        pulse_core_reset(CORE_RESET_CYCLES, edge_ns);
+      else
+        pulse_axi_reset(AXI_RESET_CYCLES, edge_ns);
+      next = start_read(write ? ADDR_AGE_LIMIT : ADDR_ID, 0);
+
+      if (write) begin
+        wait_write(id);
+        wait_read(next);
+        if (read_result[next] != 1)
+          fail("read after the reset dropped");
+        if (core) begin
+          if (write_result[id] != 1)
+            fail("write dropped by a core reset");
+          if (read_value[next] !== 32'(expected_limit) && read_value[next] !== 32'(limit))
+            fail($sformatf("AGE_LIMIT reads %0d after a core reset", read_value[next]));
+          expected_limit = limit;
+        end else begin
+          expected_limit = 4;
+          if (read_value[next] !== 32'(expected_limit))
+            fail($sformatf("AGE_LIMIT reads %0d after the AXI reset", read_value[next]));
+        end
+      end else begin
+        wait_read(id);
+        wait_read(next);
+        if (core && read_result[id] != 1)
+          fail("read dropped by a core reset");
+        if (read_result[id] == 1 && read_value[id] !== 32'(expected_limit))
+          fail($sformatf("AGE_LIMIT read during the reset gave %0d, expected %0d",
+                         read_value[id], expected_limit));
+        if (read_result[next] != 1 || read_value[next] !== ID_VALUE)
+          fail("ID read after the reset");
+        if (!core)
+          expected_limit = 4;
+        axi_write(ADDR_AGE_LIMIT, 32'(limit));
+        expected_limit = limit;
+      end
+      expect_read(ADDR_AGE_LIMIT, 32'(expected_limit));
+      if (core)
+        wait_running();
+      wait_slots(2);
+    endtask
+
+    task run_reset_axi();
+      int write_cycles;
+      int read_cycles;
+      cycle_limit = 40000;
+      set_link(1, 1, 1, 1);
+      flow_backlog = 2;
+      for (int i = 0; i < port_count; i++)
+        add_flow(i, 0, (i + 3) % PORTS, 1, 1);
+      wait_slots(5);
+
+      transfer_length(1, write_cycles);
+      transfer_length(0, read_cycles);
+      expected_limit = 4;
+
+      for (int offset = 0; offset <= write_cycles + 2; offset++) begin
+        reset_during_transfer(1, 0, offset, 0.1);
+        reset_during_transfer(1, 1, offset, 0.1);
+      end
+      for (int offset = 0; offset <= read_cycles + 2; offset++) begin
+        reset_during_transfer(0, 0, offset, 0.1);
+        reset_during_transfer(0, 1, offset, 0.1);
+      end
+
+      // rst_n close to a clk edge during a write
+      reset_during_transfer(1, 1, 1, period_ns - 0.003);
+      reset_during_transfer(1, 1, 2, 0.003);
+      reset_during_transfer(1, 1, 3, period_ns - 0.001);
+      reset_during_transfer(1, 1, 4, 0.001);
+      drain();
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: bist
+    // ==========================================================================
+
+    task run_sram_test(bit second_start, output int cycles);
+      bit [31:0] value;
+      int        start;
+      bit        busy_seen;
+      start     = cycle_count;
+      busy_seen = 0;
+      axi_write(ADDR_BIST_CONTROL, 32'd1);
+      if (second_start) begin
+        wait_cycles(100);
+        axi_write(ADDR_BIST_CONTROL, 32'd1);
+      end
+      value = '0;
+      while (!(busy_seen && value[1] && !value[0])) begin
+        axi_read(ADDR_BIST_STATUS, value);
+        if (value[0])
+          busy_seen = 1;
+        if (cycle_count - start > 20000)
+          fail("SRAM test did not finish");
+      end
+      cycles = cycle_count - start;
+      if (value[31:2] !== '0)
+        fail($sformatf("BIST_STATUS 0x%08h after the test", value));
+
+      // Copies that still run the test once it is seen done are dropped
+      wait_slots(3);
+      @(negedge clk);
+      bist_forking = 0;
+      bist_active  = 0;
+      begin
+        drrm_model kept [$];
+        foreach (models[k])
+          if (!(models[k].bist_running && models[k].bist_end_slot < 0))
+            kept.push_back(models[k]);
+        if (kept.size() == 0)
+          fail("no copy of the model ended the SRAM test");
+        models = kept;
+      end
+    endtask
+
+    function bit all_models_visited(int row, int after_slot);
+      foreach (models[k])
+        if (models[k].row_visit_slot[row] <= after_slot)
+          return 0;
+      return 1;
+    endfunction
+
+    task run_bist();
+      int first_cycles;
+      int second_cycles;
+      int waited;
+      int test_slot;
+      int starved_since;
+      int holder;
+      int newcomer;
+      cycle_limit = 40000;
+      set_link(1, 1, 1, LAST_WINDOW);
+      flow_backlog = 2;
+
+      expect_read(ADDR_BIST_STATUS, 32'd0);
+      axi_write(ADDR_AGE_LIMIT, 0);
+
+      // Even inputs 10 to 40 take output 0 in turn with long packets, and
+      // input 42 loses every contest there until all of them were served
+      for (int i = 10; i <= 40; i += 2)
+        add_flow(i, 0, 0, 40, 40);
+      add_flow(42, 0, 0, 1, 1);
+      for (int i = 44; i < port_count; i++)
+        add_flow(i, 0, 44 + (i - 41) % 20, 1, 1);
+
+      waited = 0;
+      while (models[0].age[0][0][42] < 3) begin
+        wait_slots(1);
+        waited = waited + 1;
+        if (waited > 400)
+          fail("input 42 did not age at output 0");
+      end
+      starved_since = last_grant_slot[42][0][0];
+
+      test_slot = current_slot();
+      run_sram_test(0, first_cycles);
+
+      // With the limit at 3 the waiting inputs are aged at the next visit of
+      // output 0 only if the test left their ages of 3 in place
+      foreach (models[k])
+        if (models[k].next_visit_slot(0) < models[k].slot + 4)
+          fail("visit of output 0 too close to the limit change");
+      axi_write(ADDR_AGE_LIMIT, 3);
+      waited = 0;
+      while (!all_models_visited(0, test_slot)) begin
+        wait_slots(1);
+        waited = waited + 1;
+        if (waited > 200)
+          fail("output 0 was not visited after the SRAM test");
+      end
+      foreach (models[k])
+        if (models[k].age[0][0][42] != 1)
+          fail("a copy of the model did not restart ages after the SRAM test");
+      if (last_grant_slot[42][0][0] != starved_since)
+        fail("input 42 was served before the visit after the SRAM test");
+
+      // A newcomer just after the holder wins the next contest by round
+      // robin, and would lose it to an aged input
+      holder   = models[0].copy_input[0];
+      newcomer = holder + 1;
+      if (!models[0].busy[0] || newcomer % 2 == 0 || newcomer > 41)
+        fail("output 0 not held by a long packet after the SRAM test");
+      add_flow(newcomer, 0, 0, 1, 1);
+      waited = 0;
+      while (last_grant_slot[newcomer][0][0] < 0) begin
+        wait_slots(1);
+        waited = waited + 1;
+        if (waited > 60)
+          fail("the newcomer at output 0 was not served at the next contest");
+      end
+      drop_flows_of(newcomer, 0, 0);
+      wait_slots(20);
+
+      // A start while the test runs is ignored
+      run_sram_test(1, second_cycles);
+      if (second_cycles > first_cycles + 60 || second_cycles < first_cycles - 60)
+        fail($sformatf("SRAM test took %0d cycles, then %0d with a second start",
+                       first_cycles, second_cycles));
+      wait_slots(20);
+
+      // Long packets are flushed rather than sent out
+      drain(400, 1);
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // Run: random
+    // ========================================================================
+
+    // Random draws go to variables first, because the order in which
+    // arguments are evaluated differs between simulators
+    task run_random();
+      int answer_high;
+      int last_high;
+      int shape;
+      cycle_limit = 30000;
+      axi_write(ADDR_AGE_LIMIT, random_range(1, 3));
+      for (int phase = 0; phase < 8; phase++) begin
+        answer_high = random_range(1, 12);
+        last_high   = random_range(1, LAST_WINDOW);
+        set_link(1, answer_high, 1, last_high);
+        shape = random_range(0, 2);
+        flow_backlog          = 2;
+        random_long_permille  = random_range(0, 700);
+        random_long_max       = random_range(2, 16);
+        random_flush_permille = random_range(0, 300);
+        random_bogus_permille = random_range(0, 100);
+
+        // Spread over all ports
+        if (shape == 0) begin
+          random_in_low   = 0;
+          random_in_high  = PORTS - 1;
+          random_out_low  = 0;
+          random_out_high = PORTS - 1;
+          random_load     = random_range(100, 500);
+        end
+
+        // Many inputs on a few outputs
+        if (shape == 1) begin
+          random_in_low   = random_range(0, 20);
+          random_in_high  = random_range(40, PORTS - 1);
+          random_out_low  = random_range(0, 56);
+          random_out_high = random_out_low + random_range(2, 7);
+          random_load     = random_range(30, 300);
+        end
+
+        // Held pairs on a shifted permutation, with light traffic beside them
+        if (shape == 2) begin
+          int shift;
+          shift = random_range(1, PORTS - 1);
+          for (int i = 0; i < port_count; i++) begin
+            int c;
+            int length;
+            c      = random_range(0, classes - 1);
+            length = random_range(2, 12);
+            add_flow(i, c, (i + shift) % PORTS, 2, length);
+          end
+          random_in_low   = 0;
+          random_in_high  = PORTS - 1;
+          random_out_low  = 0;
+          random_out_high = PORTS - 1;
+          random_load     = random_range(20, 100);
+        end
+
+        wait_slots(random_range(50, 90));
+        flows.delete();
+      end
+      drain(400, 1);
+      check_counters();
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  bench_tests tests;
+
+  initial begin
+    port_count           = PORTS;
+    class_slots          = MAX_CLASSES;
+    errors               = 0;
+    cycle_count          = 0;
+    cycle_limit          = 50000;
+    axi_rise             = 0;
+    classes              = MAX_CLASSES;
+    age_limit_register   = 4;
+    core_state           = CORE_BEFORE;
+    core_low_count       = 0;
+    axi_low_count        = 0;
+    axi_started          = 0;
+    resets_seen          = 0;
+    next_id              = 0;
+    write_state          = 0;
+    read_state           = 0;
+    bist_forking         = 0;
+    bist_active          = 0;
+    bist_done_slot       = -1;
+    link_early           = 0;
+    flow_backlog         = 2;
+    cells_sent           = 0;
+    grants_seen          = 0;
+    figure_from_slot     = -1;
+    figure_grants        = 0;
+    figure_slots         = 0;
+    last_grant_cycle     = -1;
+    longest_grant_gap    = 0;
+    tests = new;
+    tests.set_link(1, 1, 1, 1);
+    tests.clear_traffic();
+    random_in_low        = 0;
+    random_in_high       = PORTS - 1;
+    random_out_low       = 0;
+    random_out_high      = PORTS - 1;
+    random_long_permille = 0;
+    random_long_max      = 2;
+    for (int i = 0; i < port_count; i++) begin
+      run_input[i] = -1;
+      run_cut[i]   = 0;
+      in_flight[i]    = 0;
+      injected[i]     = 0;
+      update_count[i] = 0;
+      for (int c = 0; c < class_slots; c++)
+        for (int o = 0; o < port_count; o++) begin
+          head_left[i][c][o]       = 0;
+          update_ready[i][c][o]    = -1;
+          update_deadline[i][c][o] = 0;
+          backlog_count[i][c][o]   = 0;
+          backlog_first[i][c][o]   = 0;
+          flushing[i][c][o]        = 0;
+          flush_cycle[i][c][o]     = -1000;
+          last_grant_slot[i][c][o] = -1;
+          longest_wait[i][c][o]    = 0;
+          every_slot[i][c][o]      = 0;
+          expect_next[i][c][o]     = 0;
+          echo_before[i][c][o]     = 0;
+        end
+    end
+
+    status_valid  = '0;
+    status_class  = '0;
+    status_voq    = '0;
+    status_set    = '0;
+    status_last   = '0;
+    s_axi_awvalid = 0;
+    s_axi_awaddr  = '0;
+    s_axi_awprot  = '0;
+    s_axi_wvalid  = 0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_bready  = 0;
+    s_axi_arvalid = 0;
+    s_axi_araddr  = '0;
+    s_axi_arprot  = '0;
+    s_axi_rready  = 0;
+    scan_en       = 0;
+    test_mode     = 0;
+    scan_in       = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+
+    tests.power_up();
+
+    case (test_name)
+      "workload":  tests.run_workload();
+      "idle":      tests.run_idle();
+      "partial":   tests.run_partial();
+      "packets":   tests.run_packets();
+      "classes":   tests.run_classes();
+      "ageing":    tests.run_ageing();
+      "axi":       tests.run_axi();
+      "resets":    tests.run_resets();
+      "reset_axi": tests.run_reset_axi();
+      "bist":      tests.run_bist();
+      "random":    tests.run_random();
+      default:     fail({"unknown test ", test_name});
+    endcase
+
+    tests.finish_run();
+  end
+
+endmodule
