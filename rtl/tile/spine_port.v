@@ -141,12 +141,14 @@ module spine_port #(
                       ({80{phase[7]}} & hold_beat)    |
                       mask_beat;
 
-    // Load enable, one cycle ahead of t0, t1 to t3, t4 and t7
+    // Load enable, one cycle ahead of t0, t1 to t3, t4 and t7. The t4 term
+    // also opens for a visit, because a mask loaded at the end of t3 is not
+    // yet in the register when the t4 enable is decided.
     assign out_nonzero = |spine_out;
 
-    assign out_enable_next = (slot_start & (input_active | out_nonzero))                  |
-                             (visit_mine & (|phase[CLASSES-1:0]))                          |
-                             (phase[3] & (request_present | busy_local_any | out_nonzero)) |
+    assign out_enable_next = (slot_start & (input_active | out_nonzero))                                |
+                             (visit_mine & (|phase[CLASSES-1:0]))                                        |
+                             (phase[3] & (request_present | busy_local_any | out_nonzero | visit_mine)) |
                              (phase[6] & (target_any | out_nonzero));
 
     always @(posedge clk) begin
