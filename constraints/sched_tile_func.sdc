@@ -67,9 +67,9 @@ set_input_delay {*}$core_outside -min 0   $age_inputs
 set_input_delay {*}$core_outside -max 750 [get_ports reset]
 set_input_delay {*}$core_outside -min 0   [get_ports reset]
 
-# The tile ID is tied to constants in the top and never switches, so it
-# arrives with the clock edge
-set_input_delay {*}$core_outside -max 0 [get_ports tile_id*]
+# The tile ID is tied to constants in the top and never switches. Its
+# budget covers only the tie cell and the short net to the pin.
+set_input_delay {*}$core_outside -max 100 [get_ports tile_id*]
 set_input_delay {*}$core_outside -min 0 [get_ports tile_id*]
 
 # Scan ports reach the tile from the top's north and south edges
