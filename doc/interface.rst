@@ -175,7 +175,9 @@ A clear of a held VOQ                                    the pair is released
 
 A grant is indexed by output port. For one cycle in every slot in which
 output o is matched, held pairs included, ``grant_valid[o]`` is high,
-``grant_input`` names the input and ``grant_class`` the class. The input then
+``grant_input`` names the input and ``grant_class`` the class. While
+``grant_valid[o]`` is low, the output's ``grant_input`` and ``grant_class``
+keep the values of its last grant, and they are zero after a core reset. The input then
 sends the head cell of VOQ (o, class) in the cell time that the grant
 belongs to. Successive slots' grants are 10 cycles apart.
 
@@ -201,7 +203,9 @@ Reset         Minimum length        What a reset of this domain alone does
                                     reset value of the age limit.
 ============  ====================  ===========================================
 
-``status_ready`` rises at most 10 ``clk`` cycles after ``rst_n`` rises. The
+``status_ready`` rises 7 ``clk`` cycles after the first ``clk`` edge at
+which ``rst_n`` is seen high, so never earlier, and the first cycle in which
+it is high is phase t0 of slot 0. The
 first grants can appear 9 cycles after the first update is accepted.
 
 ``awready`` and ``arready`` are driven from the AXI domain, which samples the
@@ -254,6 +258,9 @@ A write of ``AGE_LIMIT`` during a visit                  the new limit applies
                                                          that samples it;
                                                          either is allowed
 A BIST start while BIST runs                             ignored
+A read of ``BIST_STATUS`` after the test                 done stays set until
+                                                         the next start or a
+                                                         core reset
 BIST against the sweep                                   BIST starts at the
                                                          next slot boundary
                                                          and owns both SRAMs
