@@ -19,16 +19,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The top lands its M7 straps on the M6 straps, which are the tile's pins.
 # An eighth of the block's full-load estimate (25 mW) is about 4 mA at
-# 0.7 V. With a strap of each rail every 10.8 um, no M2 rail carries its
-# current further than 5.4 um, and the drop inside the tile stays well below
-# its share of 0.4%, while M5 and M6 keep 95% of their tracks for signals.
+# 0.7 V. Straps every 10.8 um gave a static drop of 0.40014% on VSS against
+# the tile's share of 0.4%, mostly along the M1 and M2 rails between
+# straps. At a 7.2 um pitch no rail carries its current further than 3.6 um,
+# which cuts that part of the drop to less than half, while M5 and M6 keep
+# about 93% of their tracks for signals.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7 \
+add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 7.2 -offset 1.8
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 7.2 -offset 1.8 \
     -extend_to_boundary
 
 add_pdn_connect -grid tile -layers {M1 M2}

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------
+# sched_tile.toml
+# Sign-off configuration of the scheduler tile
+# ----------------------------------------------------------------------
+
+include  = "signoff/sched_tile.limits.toml"
+design   = "designs/sched_tile.json"
+patience = 2
+
+# ----------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/sched_tile/synth_classes1/sched_tile.v"
+def   = "build/sched_tile/results/asap7/sched_tile/base/6_final.def"
+gds   = "build/sched_tile/results/asap7/sched_tile/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sched_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sched_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first placement"
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The tile's share of each path to and from the top, as the specification
+# derives it for the tile's ports
+[[timing.port]]
+name     = "reset"
+modes    = ["func"]
+input_ns = [0.0, 0.750]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10
+
+[[timing.port]]
+name     = "tile_id*"
+modes    = ["func"]
+input_ns = [0.0, 0.100]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------
+# Unused inputs
+# ----------------------------------------------------------------------
+
+# Bit 9 of every lane carries the destination-tile hit bits of the request
+# beat and the any-grant bit of the grant beat, which only the top reads;
+# the tile gets those flags on spine_request_hit and spine_grant_any.
+[[allow]]
+what   = "unread_input"
+names  = ["spine_in[9]", "spine_in[19]", "spine_in[29]", "spine_in[39]", "spine_in[49]", "spine_in[59]", "spine_in[69]", "spine_in[79]",
+          "spine_in[89]", "spine_in[99]", "spine_in[109]", "spine_in[119]", "spine_in[129]", "spine_in[139]", "spine_in[149]", "spine_in[159]",
+          "spine_in[169]", "spine_in[179]", "spine_in[189]", "spine_in[199]", "spine_in[209]", "spine_in[219]", "spine_in[229]", "spine_in[239]",
+          "spine_in[249]", "spine_in[259]", "spine_in[269]", "spine_in[279]", "spine_in[289]", "spine_in[299]", "spine_in[309]", "spine_in[319]",
+          "spine_in[329]", "spine_in[339]", "spine_in[349]", "spine_in[359]", "spine_in[369]", "spine_in[379]", "spine_in[389]", "spine_in[399]",
+          "spine_in[409]", "spine_in[419]", "spine_in[429]", "spine_in[439]", "spine_in[449]", "spine_in[459]", "spine_in[469]", "spine_in[479]",
+          "spine_in[489]", "spine_in[499]", "spine_in[509]", "spine_in[519]", "spine_in[529]", "spine_in[539]", "spine_in[549]", "spine_in[559]",
+          "spine_in[569]", "spine_in[579]", "spine_in[589]", "spine_in[599]", "spine_in[609]", "spine_in[619]", "spine_in[629]", "spine_in[639]"]
+reason = "bit 9 of each spine lane is read only by the top"
