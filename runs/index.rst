@@ -26,7 +26,8 @@ Run  Core (um)  Stage       WNS     TNS    Hold    Overflow  DRC   Area (um2)   
 03   87.75      GDS         +8.8    0      +9.5    6         0     5,583 (72.5%)   --
 04   87.75      GDS         +8.8    0      +9.5    6         0     5,583 (72.5%)   --
 05   87.75      GDS         +8.8    0      +9.5    6         0     5,583 (72.5%)   --
-06   87.75      GDS         +8.8    0      +9.5    6         0     5,583 (72.5%)   --
+06   87.75      GDS         +8.8    0      +9.5    6         0     5,583 (72.5%)   03_tile_signoff
+07   87.75      GDS         +15.8   0      +10.8   --        0     5,469 (71.0%)   03_tile_signoff
 ===  =========  ==========  ======  =====  ======  ========  ====  ==============  ==========
 
 The figures come from these commands:
@@ -59,3 +60,8 @@ report-route-tile abstract-tile picture-route-tile``) in 5 min 13 s, after
 the thread count had been taken out of the stamps. ``make eqcheck-tile``
 then took 23 s. Run 06 repeated it from the floorplan on, after a change to
 the comments of the tile's settings alone, in 4 min 15 s and 18 s.
+
+Run 06 was then given to the sign-off command in full (record
+03_tile_signoff). Run 07 is the tile rebuilt after it, with the grid's
+straps every 7.2 um and the spine port's load fix, from ``make route-tile
+report-route-tile``. Its overflow was not read.
