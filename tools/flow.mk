@@ -142,15 +142,16 @@ $(2)/$(1)_placed.v: $(call orfs_results,$(2),$(1))/3_place.odb
 	    || { tail -20 $(2)/write_netlist.log; exit 1; }
 
 # Timing, utilization and cell mix at the slow corner, after placement and
-# after the clock tree
+# after the clock tree. A level's macros add their timing views through
+# LEVEL_SLOW_VIEWS and LEVEL_FAST_VIEWS, named after the level.
 $(2)/$(1)_placed.rpt: $(call orfs_results,$(2),$(1))/3_place.odb $(5)
-	LAYOUT_DB=$$< LAYOUT_STAGE=3_place LAYOUT_SDC=$(5) LAYOUT_LIBS='$(SLOW_LIBS)' LAYOUT_PATHS=20 \
+	LAYOUT_DB=$$< LAYOUT_STAGE=3_place LAYOUT_SDC=$(5) LAYOUT_LIBS='$(SLOW_LIBS) $($(1)_SLOW_VIEWS)' LAYOUT_PATHS=20 \
 	$(LAYPNR) -exit flow/common/report_layout.tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	mv $$@.new $$@
 	@grep -E '^(cells|utilization|flavour|wns|tns)' $$@
 
 $(2)/$(1)_cts.rpt: $(call orfs_results,$(2),$(1))/4_cts.odb $(5)
-	LAYOUT_DB=$$< LAYOUT_STAGE=4_cts LAYOUT_SDC=$(5) LAYOUT_LIBS='$(SLOW_LIBS)' LAYOUT_PATHS=20 \
+	LAYOUT_DB=$$< LAYOUT_STAGE=4_cts LAYOUT_SDC=$(5) LAYOUT_LIBS='$(SLOW_LIBS) $($(1)_SLOW_VIEWS)' LAYOUT_PATHS=20 \
 	$(LAYPNR) -exit flow/common/report_layout.tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	mv $$@.new $$@
 	@grep -E '^(cells|utilization|flavour|wns|tns|hold)' $$@
@@ -162,7 +163,11 @@ $(2)/$(1)_routed_%.rpt: $(call orfs_results,$(2),$(1))/6_final.odb $(call orfs_r
                         $(5) $(subst _func,_shift,$(5))
 	corner=$$*; sdc=$(5); \
 	case $$* in shift_*) corner=$$$${corner#shift_}; sdc=$(subst _func,_shift,$(5));; esac; \
-	case $$$$corner in slow) libs='$(SLOW_LIBS)';; fast) libs='$(FAST_LIBS)';; *) exit 1;; esac; \
+	case $$$$corner in \
+	    slow) libs='$(SLOW_LIBS) $($(1)_SLOW_VIEWS)';; \
+	    fast) libs='$(FAST_LIBS) $($(1)_FAST_VIEWS)';; \
+	    *) exit 1;; \
+	esac; \
 	LAYOUT_DB=$$< LAYOUT_STAGE=6_final LAYOUT_SDC=$$$$sdc LAYOUT_LIBS="$$$$libs" LAYOUT_PATHS=20 \
 	LAYOUT_SPEF=$(call orfs_results,$(2),$(1))/6_final.spef \
 	LAYOUT_DRC=$(abspath $(2))/reports/asap7/$(1)/base/5_route_drc.rpt \
@@ -171,10 +176,15 @@ $(2)/$(1)_routed_%.rpt: $(call orfs_results,$(2),$(1))/6_final.odb $(call orfs_r
 	@grep -E '^(cells|utilization|flavour|wns|tns|hold|wire|router)' $$@
 
 # One timing view a corner, each in a session of its own, and the LEF
-$(2)/views/$(1).lef $(2)/views/$(1)_slow.lib $(2)/views/$(1)_fast.lib &: $(call orfs_results,$(2),$(1))/$(ABSTRACT_STAGE).odb $(5)
+$(2)/views/$(1).lef $(2)/views/$(1)_slow.lib $(2)/views/$(1)_typical.lib $(2)/views/$(1)_fast.lib &: \
+        $(call orfs_results,$(2),$(1))/$(ABSTRACT_STAGE).odb $(5)
 	@mkdir -p $(2)/views
-	for corner in slow fast; do \
-	    if [ $$$$corner = slow ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
+	for corner in slow typical fast; do \
+	    case $$$$corner in \
+	        slow)    libs='$(SLOW_LIBS)' ;; \
+	        typical) libs='$(TYPICAL_LIBS)' ;; \
+	        fast)    libs='$(FAST_LIBS)' ;; \
+	    esac; \
 	    LAYOUT_DB=$$< LAYOUT_SDC=$(5) LAYOUT_LIBS="$$$$libs" LAYOUT_CORNER=$$$$corner \
 	    LAYOUT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_DIR=$(2)/views DESIGN_NAME=$(1) \
 	    $(LAYPNR) -exit flow/common/abstract.tcl > $(2)/views/$$$$corner.log 2>&1 \
@@ -196,9 +206,14 @@ poppy_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 # eqcheck refuses inputs in its working folder and paths through a link, so
 # it runs in the real check folder with its inputs in in/. The scan outputs
 # leave the reference and a copy of the netlist, and scan_en is held low, so
-# that the chains compare as the RTL's registers. Only exit 0 passes.
+# that the chains compare as the RTL's registers. Black boxes (hardened
+# blocks, proved at their own level) are compared at their pins. With more
+# than one clock the pulse rule is turned off, as eqcheck requires, so
+# glitches and crossings are left to the timing and crossing checks. Only
+# exit 0 passes.
 #   $(1) level, $(2) check folder, $(3) RTL files, $(4) parameters,
-#   $(5) netlist, $(6) synthesis folder, $(7) libraries, $(8) clocks
+#   $(5) netlist, $(6) synthesis folder, $(7) libraries, $(8) clocks,
+#   $(9) black boxes
 EQCHECK_BUDGET ?= 3600
 
 empty :=
@@ -206,10 +221,11 @@ space := $(empty) $(empty)
 comma := ,
 
 define equivalence_rules
-$(2)/eqcheck.pass: $(5) $(3) $(6)/$(1).v tools/remove_ports.tcl
+$(2)/equiv.pass: $(5) $(3) $(6)/$(1).v tools/remove_ports.tcl
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	$(GATESYN) ref --top $(1) $(foreach lib,$(7),--lib $(lib)) $(foreach parameter,$(4),-G $(parameter)) \
+	    $(foreach box,$(9),--blackbox $(box)) \
 	    --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) \
 	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	test -f $(2)/in/ref.v.boxes || : > $(2)/in/ref.v.boxes
@@ -225,6 +241,7 @@ $(2)/eqcheck.pass: $(5) $(3) $(6)/$(1).v tools/remove_ports.tcl
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(8)))]"; \
+	  $(if $(word 2,$(8)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(NUM_CORES)"; \
