@@ -31,8 +31,9 @@ corner_libs = $(foreach flavour,$(FLAVOURS),\
 
 SRAM_LIB  := $(ASAP7_LIB)/fakeram7_64x256.lib
 SRAM_LEF  := $(ASAP7_LEF)/fakeram7_64x256.lef
-SLOW_LIBS := $(call corner_libs,SS)
-FAST_LIBS := $(call corner_libs,FF)
+SLOW_LIBS    := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS    := $(call corner_libs,FF)
 
 CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
              $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -88,10 +89,10 @@ else
 TILE_LAST_NETLIST := $(TILE_NETLIST)
 endif
 
-$(eval $(call equivalence_rules,sched_tile,$(TILE_DIR)/eqcheck,$(TILE_RTL),CLASSES=$(CLASSES),$(TILE_LAST_NETLIST),$(TILE_SYNTH),$(SLOW_LIBS),clk))
+$(eval $(call equivalence_rules,sched_tile,$(TILE_DIR)/equiv,$(TILE_RTL),CLASSES=$(CLASSES),$(TILE_LAST_NETLIST),$(TILE_SYNTH),$(SLOW_LIBS),clk,))
 
 .PHONY: synth-tile place-tile cts-tile grt-tile route-tile def-tile gds-tile early-tile abstract-tile
-.PHONY: report-tile report-cts-tile report-route-tile picture-tile picture-route-tile eqcheck-tile
+.PHONY: report-tile report-cts-tile report-route-tile picture-tile picture-route-tile equiv-tile
 synth-tile: $(TILE_NETLIST)
 place-tile: $(TILE_RESULTS)/3_place.odb
 cts-tile: $(TILE_RESULTS)/4_cts.odb
@@ -106,7 +107,7 @@ report-route-tile: $(foreach view,slow fast shift_slow shift_fast,$(TILE_DIR)/sc
 abstract-tile: $(TILE_DIR)/views/sched_tile.lef
 picture-tile: $(TILE_DIR)/sched_tile_placed.png
 picture-route-tile: $(TILE_DIR)/sched_tile_routed.png
-eqcheck-tile: $(TILE_DIR)/eqcheck/eqcheck.pass
+equiv-tile: $(TILE_DIR)/equiv/equiv.pass
 
 # ----------------------------------------------------------------------------
 # Top
@@ -119,23 +120,67 @@ TOP_SYNTH   := $(TOP_DIR)/synth_classes$(CLASSES)
 TOP_NETLIST := $(TOP_SYNTH)/sched_top.v
 TOP_SDC     := constraints/sched_top_func.sdc
 TOP_RESULTS := $(call orfs_results,$(TOP_DIR),sched_top)
+TILE_VIEWS  := $(TILE_DIR)/views/sched_tile.lef $(TILE_DIR)/views/sched_tile_slow.lib \
+               $(TILE_DIR)/views/sched_tile_fast.lib
 
-TOP_FLOORPLAN_FILES := $(sort $(wildcard flow/sched_top/*.tcl)) flow/common/dont_use.tcl \
-                       flow/common/scan_swap.tcl $(TILE_DIR)/views/sched_tile.lef \
-                       $(TILE_DIR)/views/sched_tile_slow.lib $(TILE_DIR)/views/sched_tile_fast.lib
-TOP_PLACE_FILES     := flow/common/scan_stitch.tcl
-TOP_CTS_FILES       := flow/common/post_cts.tcl
+# Timing views of the top's macros for its reports. The SRAM has one view,
+# used at both corners.
+sched_top_SLOW_VIEWS := $(TILE_DIR)/views/sched_tile_slow.lib $(SRAM_LIB)
+sched_top_FAST_VIEWS := $(TILE_DIR)/views/sched_tile_fast.lib $(SRAM_LIB)
+
+TOP_FLOORPLAN_FILES := $(addprefix flow/sched_top/,geometry.tcl outline.tcl floorplan.tcl pins.tcl \
+                       keepouts.tcl pdn.tcl) flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TILE_VIEWS)
+TOP_PLACE_FILES     := flow/common/scan_stitch.tcl flow/sched_top/regions.tcl flow/sched_top/repair.tcl \
+                       flow/sched_top/repair_rules.tcl
+TOP_CTS_FILES       := flow/common/post_cts.tcl flow/sched_top/clock_prepare.tcl flow/sched_top/clock_finish.tcl
+TOP_ROUTE_FILES     := flow/sched_top/route.tcl flow/sched_top/layer_rc.tcl
 
 $(eval $(call synthesis_rules,sched_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),CLASSES=$(CLASSES),sched_tile,$(SLOW_LIBS) $(SRAM_LIB)))
-$(eval $(call layout_rules,sched_top,$(TOP_DIR),flow/sched_top/config.mk,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_FILES),$(TOP_PLACE_FILES),$(TOP_CTS_FILES),))
+$(eval $(call layout_rules,sched_top,$(TOP_DIR),flow/sched_top/config.mk,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_FILES),$(TOP_PLACE_FILES),$(TOP_CTS_FILES),$(TOP_ROUTE_FILES)))
 
-.PHONY: synth-top place-top cts-top early-top report-top picture-top
+# The floorplan reads the tile's abstract and views, and the merge takes its
+# routed GDS
+$(TOP_DIR)/floorplan.sum: $(TILE_VIEWS)
+$(TOP_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.gds
+
+# The top's last netlist is proved against its RTL with the tiles as black
+# boxes, compared at their pins. Each tile is proved at its own level.
+ifneq ($(wildcard $(TOP_RESULTS)/6_final.def),)
+TOP_LAST_NETLIST := $(TOP_RESULTS)/6_final.v
+else ifneq ($(wildcard $(TOP_RESULTS)/3_place.odb),)
+TOP_LAST_NETLIST := $(TOP_DIR)/sched_top_placed.v
+else
+TOP_LAST_NETLIST := $(TOP_NETLIST)
+endif
+
+$(eval $(call equivalence_rules,sched_top,$(TOP_DIR)/equiv,$(TOP_RTL),CLASSES=$(CLASSES),$(TOP_LAST_NETLIST),$(TOP_SYNTH),$(SLOW_LIBS) $(SRAM_LIB),clk axi_clk,sched_tile))
+
+.PHONY: synth-top place-top cts-top grt-top route-top def-top gds-top early-top
+.PHONY: report-top report-cts-top report-route-top picture-top picture-route-top equiv-top
 synth-top: $(TOP_NETLIST)
 place-top: $(TOP_RESULTS)/3_place.odb
 cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+def-top: $(TOP_RESULTS)/6_final.def
+gds-top: $(TOP_RESULTS)/6_final.gds
 early-top: $(TOP_DIR)/sched_top_placed.def
 report-top: $(TOP_DIR)/sched_top_placed.rpt
+report-cts-top: $(TOP_DIR)/sched_top_cts.rpt
+report-route-top: $(foreach view,slow fast shift_slow shift_fast,$(TOP_DIR)/sched_top_routed_$(view).rpt)
 picture-top: $(TOP_DIR)/sched_top_placed.png
+picture-route-top: $(TOP_DIR)/sched_top_routed.png
+equiv-top: $(TOP_DIR)/equiv/equiv.pass
+
+# Sign-off feed points of the bump straps, from the same derivation as the
+# floorplan. The target rewrites the generated part of the configuration.
+.PHONY: power-sources-top
+power-sources-top: $(TILE_DIR)/views/sched_tile.lef flow/sched_top/geometry.tcl flow/sched_top/power_sources.tcl
+	TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef TILE_LEF=$(TILE_DIR)/views/sched_tile.lef \
+	SIGNOFF_CONFIG=signoff/sched_top.toml \
+	$(OPENROAD) -no_init -exit flow/sched_top/power_sources.tcl > $(TOP_DIR)/power_sources.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/power_sources.log; exit 1; }
+	@tail -1 $(TOP_DIR)/power_sources.log
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -153,6 +198,11 @@ $(TILE_DIR)/sched_tile_routed.png: $(TILE_RESULTS)/6_final.def
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.05 \
 	$(OPENROAD) -no_init -exit flow/common/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
+$(TOP_DIR)/sched_top_routed.png: $(TOP_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' \
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.2 \
+	$(OPENROAD) -no_init -exit flow/common/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
@@ -164,6 +214,16 @@ SIM_RUNS :=
 .PHONY: sim
 sim: $(SIM_RUNS)
 	@if [ -z "$(SIM_RUNS)" ]; then echo "sim: tb/sim.mk names no bench run"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Checks of the project's own
+# ----------------------------------------------------------------------------
+
+# Floorplan and scan targets of the layouts, scan shift and reset checks of
+# the netlists, and the power, flat timing and clock slew analyses
+include scripts/floorplan.mk
+include mk/checks.mk
+-include mk/analysis.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

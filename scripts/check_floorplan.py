@@ -23,6 +23,7 @@ except ImportError:
 ASPECT_RANGE = (1.9, 2.2)
 CHANNEL_MAX = 10.0
 SPINE_KEEPOUT = 2.16
+TILE_SIDE_KEEPOUT = 1.08
 SRAM_KEEPOUT = 2.16
 SRAM_PIN_KEEPOUT = 1.08
 SRAM_GAP = (12.0, 18.0)
@@ -481,6 +482,12 @@ def tiles_in(layout):
     return tiles
 
 
+def sram_class(name):
+    """The class of an SRAM, from the generate index in its instance name."""
+    match = re.search(r"\[(\d+)\]", name)
+    return int(match.group(1)) if match else 0
+
+
 def check_top(report, layout, macros, sites, sources):
     x0, y0, x1, y1 = layout.die
     width, height = x1 - x0, y1 - y0
@@ -525,25 +532,34 @@ def check_top(report, layout, macros, sites, sources):
     spine = (boxes[0][0], boxes[4][3], boxes[3][2], boxes[0][1])
     axis = (spine[1] + spine[3]) / 2
 
-    # SRAMs
+    # SRAMs: one a class, in pairs under column 3 and then column 2. The
+    # first of a pair is mirrored (FN) with its pins on its east edge, the
+    # second is not (N), and the pin edges face each other across the
+    # column's centre.
     srams = sorted((name for name, component in layout.components.items()
-                    if component[0] == SRAM_MASTER),
-                   key=lambda name: layout.components[name][2])
+                    if component[0] == SRAM_MASTER), key=sram_class)
     sram_boxes = [component_box(layout, macros, name) for name in srams]
-    ok = len(srams) == 2
-    detail = f"{len(srams)} SRAMs"
-    if ok:
-        west, east = sram_boxes
-        orients = [layout.components[name][4] for name in srams]
-        gap = east[0] - west[2]
-        centre = (west[1] + west[3]) / 2
-        ok = orients == ["FN", "N"] and SRAM_GAP[0] <= gap <= SRAM_GAP[1] \
-            and west[0] >= boxes[3][0] - TOLERANCE and east[2] <= boxes[3][2] + TOLERANCE \
-            and abs(centre - axis) <= 2.16 and abs(west[1] - east[1]) < TOLERANCE
-        detail = (f"west {srams[0]} {orients[0]}, east {srams[1]} {orients[1]}, gap {gap:.2f} um, "
-                  f"centre {centre:.2f} against the spine axis {axis:.2f}, "
-                  f"x {west[0]:.2f} to {east[2]:.2f} under column 3 ({boxes[3][0]:.2f} to {boxes[3][2]:.2f})")
-    report.check("srams", ok, detail)
+    ok = 1 <= len(srams) <= 3
+    details = [f"{len(srams)} SRAMs"]
+    for index, (name, box) in enumerate(zip(srams, sram_boxes)):
+        column = boxes[3 - index // 2]
+        column_centre = (column[0] + column[2]) / 2
+        orient = layout.components[name][4]
+        if index % 2 == 0:
+            wanted = "FN"
+            half_gap = column_centre - box[2]
+        else:
+            wanted = "N"
+            half_gap = box[0] - column_centre
+        centre = (box[1] + box[3]) / 2
+        placed = orient == wanted and SRAM_GAP[0] / 2 <= half_gap <= SRAM_GAP[1] / 2 \
+            and box[0] >= column[0] - TOLERANCE and box[2] <= column[2] + TOLERANCE \
+            and abs(centre - axis) <= 2.16
+        ok = ok and placed
+        details.append(f"{name} {orient} under column {3 - index // 2}, pin edge "
+                       f"{half_gap:.2f} um from the column's centre, centre y {centre:.2f} "
+                       f"against the spine axis {axis:.2f}")
+    report.check("srams", ok, "; ".join(details))
 
     # Keep-outs
     keepouts = []
@@ -551,18 +567,23 @@ def check_top(report, layout, macros, sites, sources):
         bx0, by0, bx1, by1 = boxes[index]
         if index % 4 < 3:
             keepouts.append(("channel", (bx1, by0, boxes[index + 1][0], by1)))
+        else:
+            keepouts.append(("tile side", (bx1, by0, bx1 + TILE_SIDE_KEEPOUT, by1)))
+        if index % 4 == 0:
+            keepouts.append(("tile side", (bx0 - TILE_SIDE_KEEPOUT, by0, bx0, by1)))
         if index < 4:
             keepouts.append(("edge strip", (bx0, by1, bx1, y1)))
             keepouts.append(("pin margin", (bx0, by0 - SPINE_KEEPOUT, bx1, by0)))
         else:
             keepouts.append(("edge strip", (bx0, y0, bx1, by0)))
             keepouts.append(("pin margin", (bx0, by1, bx1, by1 + SPINE_KEEPOUT)))
-    if len(srams) == 2:
-        west, east = sram_boxes
-        keepouts.append(("sram", (west[0] - SRAM_KEEPOUT, west[1] - SRAM_KEEPOUT,
-                                  west[2] + SRAM_PIN_KEEPOUT, west[3] + SRAM_KEEPOUT)))
-        keepouts.append(("sram", (east[0] - SRAM_PIN_KEEPOUT, east[1] - SRAM_KEEPOUT,
-                                  east[2] + SRAM_KEEPOUT, east[3] + SRAM_KEEPOUT)))
+    for name, box in zip(srams, sram_boxes):
+        if layout.components[name][4] == "FN":
+            west_margin, east_margin = SRAM_KEEPOUT, SRAM_PIN_KEEPOUT
+        else:
+            west_margin, east_margin = SRAM_PIN_KEEPOUT, SRAM_KEEPOUT
+        keepouts.append(("sram", (box[0] - west_margin, box[1] - SRAM_KEEPOUT,
+                                  box[2] + east_margin, box[3] + SRAM_KEEPOUT)))
     intruders = []
     for name, component in layout.components.items():
         master = component[0]

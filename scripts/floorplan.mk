@@ -17,8 +17,9 @@ check-floorplan-top: build/sched_top/sched_top_placed.def build/sched_tile/views
 	$(FLOORPLAN_CHECK) top --def $< --lef build/sched_tile/views/sched_tile.lef \
 	    --signoff signoff/sched_top.toml
 
-# The bad case has a south tile turned away from the spine and a channel of
-# 13.9 um. The target passes only when the check fails on exactly those.
+# The bad case has a south tile turned away from the spine, a channel of
+# 13.9 um and a lone SRAM that is not mirrored, so its pins face away from
+# the sweep logic. The target passes only when the check fails on those.
 check-floorplan-bad:
 	@$(FLOORPLAN_CHECK) top --def $(FLOORPLAN_BAD)/sched_top.def \
 	    --lef $(FLOORPLAN_BAD)/sched_tile.lef --signoff $(FLOORPLAN_BAD)/sched_top.toml \
@@ -26,4 +27,5 @@ check-floorplan-bad:
 	test $$status -eq 1 \
 	    && grep -q '^FAIL tile_orientation: .*u_tile_5 N' build/floorplan_bad.log \
 	    && grep -q '^FAIL channels: .*13.928' build/floorplan_bad.log \
+	    && grep -q '^FAIL srams: 1 SRAMs; .* N under column 3' build/floorplan_bad.log \
 	    && echo "check-floorplan-bad: the check fails on the bad case, as it must"

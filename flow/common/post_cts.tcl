@@ -6,9 +6,6 @@
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
-
-# Shift paths are timed in functional mode too, so that hold repair covers them
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

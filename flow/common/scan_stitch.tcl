@@ -79,9 +79,41 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Chains go to the domains by their share of the flops, one at least each.
-# Within a domain the flops are cut into stripes by x. A chain climbs the
-# west half of its stripe and comes down the east half, so that it starts
-# and ends at the south edge, where its ports are.
+# The paths from scan_in to the first flop and from the last flop to
+# scan_out have only the port budget, so each chain starts at the free flop
+# of its domain nearest to its scan_in port and ends at the one nearest to
+# its scan_out port. The other flops are cut into stripes by x, given to the
+# chains in the order of their ports. A chain climbs the west half of its
+# stripe and comes down the east half, or the reverse when its first flop
+# lies above the stripe. Every other hop has the whole period.
+proc port_centre {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 924 "No scan port $name."
+    }
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Index in flops of the free flop nearest to a point
+proc nearest_flop {flops taken point} {
+    lassign $point x y
+    set best  -1
+    set reach 0
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        if {[dict exists $taken $index]} {
+            continue
+        }
+        lassign [lindex $flops $index] - fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best < 0 || $distance < $reach} {
+            set best  $index
+            set reach $distance
+        }
+    }
+    return $best
+}
+
 set flop_total 0
 dict for {domain flops} $domains {
     incr flop_total [llength $flops]
@@ -96,26 +128,59 @@ foreach domain $domain_names {
     } else {
         set share [expr {max(1, round(double($chain_count) * [llength $flops] / $flop_total))}]
     }
-    incr granted $share
-    if {$share < 1} {
-        utl::error FLW 922 "Too few chains for the clock domains: [dict keys $domains]."
+    if {$share < 1 || 2 * $share > [llength $flops]} {
+        utl::error FLW 922 "Too few chains or flops for the clock domains: [dict keys $domains]."
     }
 
-    set flops [lsort -integer -index 1 $flops]
-    set count [llength $flops]
+    # Ports of the domain's chains, west to east
+    set ports {}
+    for {set chain 0} {$chain < $share} {incr chain} {
+        set bit [expr {$port_offset + $granted + $chain}]
+        set in_centre [port_centre "scan_in\[$bit\]"]
+        lappend ports [list $bit [lindex $in_centre 0] $in_centre [port_centre "scan_out\[$bit\]"]]
+    }
+    set ports [lsort -real -index 1 $ports]
+    incr granted $share
+
+    # First and last flops
+    set taken [dict create]
+    set ends {}
+    foreach port $ports {
+        lassign $port bit - in_centre out_centre
+        set head [nearest_flop $flops $taken $in_centre]
+        dict set taken $head 1
+        set tail [nearest_flop $flops $taken $out_centre]
+        dict set taken $tail 1
+        lappend ends [list [lindex $flops $head] [lindex $flops $tail]]
+    }
+
+    # Stripes of the others
+    set rest {}
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        if {![dict exists $taken $index]} {
+            lappend rest [lindex $flops $index]
+        }
+    }
+    set rest  [lsort -integer -index 1 $rest]
+    set count [llength $rest]
     for {set stripe 0} {$stripe < $share} {incr stripe} {
+        lassign [lindex $ends $stripe] head tail
         set first  [expr {$stripe * $count / $share}]
         set last   [expr {($stripe + 1) * $count / $share - 1}]
-        set slice  [lrange $flops $first $last]
+        set slice  [lrange $rest $first $last]
         set middle [expr {[llength $slice] / 2}]
-        set up     [lsort -integer -index 2 [lrange $slice 0 [expr {$middle - 1}]]]
-        set down   [lsort -integer -decreasing -index 2 [lrange $slice $middle end]]
-        lappend chains [list $domain [lmap flop [concat $up $down] {lindex $flop 0}]]
+        set median [lindex [lsort -integer -index 2 $slice] $middle 2]
+        set order  [expr {[lindex $head 2] > $median ? "-decreasing" : "-increasing"}]
+        set back   [expr {$order eq "-increasing" ? "-decreasing" : "-increasing"}]
+        set out    [lsort -integer $order -index 2 [lrange $slice 0 [expr {$middle - 1}]]]
+        set return [lsort -integer $back -index 2 [lrange $slice $middle end]]
+        set names  [lmap flop [concat [list $head] $out $return [list $tail]] {lindex $flop 0}]
+        lappend chains [list $domain [lindex [lindex $ports $stripe] 0] $names]
     }
 }
 
 foreach chain $chains {
-    set length [llength [lindex $chain 1]]
+    set length [llength [lindex $chain 2]]
     if {$length > $chain_limit} {
         utl::error FLW 923 "A chain of $length flops is over the limit of $chain_limit."
     }
@@ -140,10 +205,9 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# chain port_in port_out domain flops (first to last; every SDFH inverts at QN)"
 
-set index 0
-foreach chain $chains {
-    lassign $chain domain names
-    set bit      [expr {$port_offset + $index}]
+foreach chain [lsort -integer -index 1 $chains] {
+    lassign $chain domain bit names
+    set index    [expr {$bit - $port_offset}]
     set in_port  [$block findBTerm "scan_in\[$bit\]"]
     set out_port [$block findBTerm "scan_out\[$bit\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
@@ -190,7 +254,6 @@ foreach chain $chains {
     foreach name $names {
         puts $report "  $name"
     }
-    incr index
 }
 close $report
 

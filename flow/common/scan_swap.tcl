@@ -6,7 +6,7 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# Reset synchronizer flops stay out of the chains
+# Flops that the level keeps out of the chains, such as reset synchronizers
 set excluded {}
 if {[info exists ::env(SCAN_EXCLUDE)]} {
     set excluded $::env(SCAN_EXCLUDE)
@@ -72,10 +72,14 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Every other register kind lacks a scan twin and would leave a hole in the
-# chains, unless the level lists it as excluded
+# chains, unless the level lists it as excluded. Macros (hardened blocks and
+# SRAMs) carry no scan flop of this level and are passed over.
 set unscanned {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
     if {[$master isSequential] && ![string match SDFH* [$master getName]]
         && ![string match ICG* [$master getName]]} {
         set listed 0
@@ -96,7 +100,3 @@ if {$swapped == 0} {
     utl::error FLW 913 "No flip-flop was swapped for a scan flip-flop."
 }
 utl::info FLW 914 "Swapped $swapped flip-flops for scan flip-flops, kept $kept out of the chains."
-
-# The flow times the shift paths in functional mode too, so that hold repair
-# covers them. Sign-off holds scan_en by case analysis in each mode.
-unset_case_analysis [get_ports scan_en]

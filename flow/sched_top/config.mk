@@ -53,15 +53,15 @@ export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
 export TAPCELL_TCL         = $(TOP_FLOW)/keepouts.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
-# The tiles carry their own chains, and the SRAMs and the reset
-# synchronizer flops stay out of the top's chains
-export SCAN_EXCLUDE        = u_tile_* *u_macro *u_core_sync* *u_axi_sync*
+# The reset synchronizer flops stay out of the top's chains
+export SCAN_EXCLUDE        = *u_core_sync* *u_axi_sync*
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/regions.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW)/repair_rules.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS         = 20
 export SCAN_CHAIN_LIMIT    = 400
@@ -71,20 +71,42 @@ export PLACE_DENSITY       = 0.50
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/repair.tcl
+export PLACE_SETUP_MARGIN  = 0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The clock ports enter at the centre of the south edge, so the tree grows
+# from the die's centre. The tiles' clock pins count with the insertion
+# delay that their timing views give. The SRAMs are taken off the clock
+# while the tree is built and then hung on the register tree beside them.
+export PRE_CTS_TCL         = $(TOP_FLOW)/clock_prepare.tcl
+export POST_CTS_TCL        = $(TOP_FLOW)/clock_finish.tcl
+
+# The tree builder spends skew on the data paths unless it is bounded. The
+# port registers must stay within 30 ps of the mean arrival, so the skew of
+# the whole tree is held to 40 ps.
+export CTS_ARGS            = -max_skew 40
+
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again once the tree is built and timing is repaired after that
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL        = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
+# Signals route up to M7, over the tiles too. M8 and M9 carry power only.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+# The merge takes the tile's GDS. The SRAM has no layout in the kit, only its
+# abstract.
+export GDS_ALLOW_EMPTY     = fakeram7_64x256
 
 # ----------------------------------------------------------------------------
 # Final report

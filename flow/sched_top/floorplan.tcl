@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # floorplan.tcl
-# Tile array and SRAM pair
+# Tile array and SRAMs
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -44,23 +44,31 @@ for {set column 0} {$column < 4} {incr column} {
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# Both SRAMs sit on the spine's axis under column 3, where the fewest wires
-# cross. Their pins are on the left edge, so the west one is mirrored (MY)
-# and the pin edges face each other across the sweep logic.
-set column3_centre [expr {$array_x + 3 * $column_pitch + $tile_width / 2}]
+# One SRAM a class, in pairs on the spine's axis, the first pair under
+# column 3, where the fewest wires cross, and a third under column 2. Pins
+# are on the macro's left edge, so the west SRAM of a pair is mirrored (MY)
+# and the pin edges face each other across the sweep logic. A lone SRAM takes
+# the west place, and its pins face east to the sweep logic.
 set spine_axis [expr {($south_y + $tile_height + $north_y) / 2}]
 set sram_y [snap_near [expr {$spine_axis - $sram_height / 2}] [layer_pitch M4]]
-set west_x [snap_near [expr {$column3_centre - $::fp_sram_gap / 2 - $sram_width}] $::fp_site_width]
-set east_x [snap_near [expr {$column3_centre + $::fp_sram_gap / 2}] $::fp_site_width]
 
 set srams [srams_by_name]
-if {[llength $srams] != 2} {
-  error "expected 2 fakeram7_64x256 instances, found [llength $srams]"
+if {[llength $srams] < 1 || [llength $srams] > 3} {
+  error "expected 1 to 3 fakeram7_64x256 instances, found [llength $srams]"
 }
-place_macro -macro_name [[lindex $srams 0] getName] \
-  -location [list $west_x $sram_y] -orientation MY -exact
-place_macro -macro_name [[lindex $srams 1] getName] \
-  -location [list $east_x $sram_y] -orientation R0 -exact
+for {set index 0} {$index < [llength $srams]} {incr index} {
+  set column [sram_column $index]
+  set centre [expr {$array_x + $column * $column_pitch + $tile_width / 2}]
+  if {$index % 2 == 0} {
+    set x [snap_near [expr {$centre - $::fp_sram_gap / 2 - $sram_width}] $::fp_site_width]
+    set orientation MY
+  } else {
+    set x [snap_near [expr {$centre + $::fp_sram_gap / 2}] $::fp_site_width]
+    set orientation R0
+  }
+  place_macro -macro_name [[lindex $srams $index] getName] \
+    -location [list $x $sram_y] -orientation $orientation -exact
+}
 
 foreach inst [concat $tiles $srams] {
   $inst setPlacementStatus FIRM

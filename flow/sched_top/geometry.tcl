@@ -60,6 +60,7 @@ set ::fp_margin           2.160
 set ::fp_channel_max      10.0
 set ::fp_sram_gap         15.0
 set ::fp_spine_keepout    2.160
+set ::fp_tile_side_keepout 1.080
 set ::fp_sram_keepout     2.160
 set ::fp_sram_pin_keepout 1.080
 
@@ -68,6 +69,18 @@ set ::fp_sram_pin_keepout 1.080
 set ::fp_bump_pitch       50.0
 set ::fp_bump_width       20.0
 set ::fp_rail_reach       75.0
+
+# Centre lines of the M9 straps under a bump column, from its centre
+set ::fp_m9_straps        {-4.5 0.0 4.5}
+
+# M7 straps: VDD and VSS half a pitch apart, the first VDD centre line this
+# far from the core's west edge. Pins on M7 keep clear of them.
+set ::fp_m7_width         0.544
+set ::fp_m7_pitch         10.8
+set ::fp_m7_offset        1.080
+
+# Vertical M7 tracks start this far from the die's west edge
+set ::fp_m7_track         0.016
 
 # ----------------------------------------------------------------------------
 # Derived sizes
@@ -90,6 +103,33 @@ proc derived_spine_height {} {
 # within its limit.
 proc derived_column_pitch {tile_width} {
   return [snap_down [expr {$tile_width + $::fp_channel_max}] $::fp_tile_step]
+}
+
+# Die: two rows of tiles with the spine between them and the margin at both
+# edges, the north row on a row boundary. The width is the one nearest to
+# twice the height, on the outline grid, at which the bump columns fit,
+# narrower first at equal distance. The end regions that it leaves beside the
+# array hold the port registers.
+proc derived_die {tile_width tile_height} {
+  set spine_height [derived_spine_height]
+  set column_pitch [derived_column_pitch $tile_width]
+  set array_width [expr {3 * $column_pitch + $tile_width}]
+  set north_y [snap_up [expr {$::fp_margin + $tile_height + $spine_height}] $::fp_row_height]
+  set height [snap_up [expr {$north_y + $tile_height + $::fp_margin}] $::fp_grid]
+  set square [snap_up [expr {2 * $height}] $::fp_grid]
+  set width ""
+  for {set step 0} {$step < 100 && $width eq ""} {incr step} {
+    foreach candidate [list [expr {$square - $step * $::fp_grid}] [expr {$square + $step * $::fp_grid}]] {
+      if {$width eq "" && [bump_columns_fit $candidate]
+          && $candidate >= $array_width + 2 * $::fp_margin} {
+        set width $candidate
+      }
+    }
+  }
+  if {$width eq ""} {
+    error "outline: no width near 2:1 fits the bump columns and the tile array ($array_width um)"
+  }
+  return [list $width $height]
 }
 
 # Bump columns lie on the 50 um pitch, centred on the die, an even number of
@@ -124,6 +164,20 @@ proc bump_rows {y0 y1} {
     lappend rows [expr {$centre + $row * $::fp_bump_pitch}]
   }
   return $rows
+}
+
+# Centre lines of the M7 straps between x0 and x1
+proc m7_straps {x0 x1} {
+  lassign [core_box] core_x0
+  set half_pitch [expr {$::fp_m7_pitch / 2}]
+  set first [expr {$core_x0 + $::fp_m7_offset}]
+  set centres {}
+  for {set x $first} {$x <= $x1 + $half_pitch} {set x [expr {$x + $half_pitch}]} {
+    if {$x >= $x0 - $half_pitch} {
+      lappend centres $x
+    }
+  }
+  return $centres
 }
 
 # ----------------------------------------------------------------------------
@@ -202,6 +256,20 @@ proc tiles_by_index {} {
   return $ordered
 }
 
+# Column under which SRAM i (of class i) lies: pairs from column 3 westward
+proc sram_column {index} {
+  return [expr {3 - $index / 2}]
+}
+
+# Pin edge of a placed SRAM: its pins are on the left edge of the macro, so
+# a mirrored one (MY) shows them on its east side
+proc sram_pin_edge {inst} {
+  if {[$inst getOrient] in {MY R180}} {
+    return east
+  }
+  return west
+}
+
 proc srams_by_name {} {
   set srams [lsort -dictionary -command compare_inst_names [instances_of fakeram7_64x256]]
   return $srams
@@ -244,8 +312,9 @@ proc column_box {column} {
 }
 
 # Instances of a unit, by a path such as u_spine/u_column_0 or
-# u_age_sweep_*. Synthesis writes hierarchy with '/' or '.', so both are
-# accepted.
+# class_sweep[0]/u_age_sweep. Synthesis writes hierarchy with '/' or '.', so
+# both are accepted, and the database escapes brackets, which are matched
+# without their backslashes.
 proc unit_instances {path} {
   set pattern "^"
   foreach part [split $path "/"] {
@@ -257,7 +326,7 @@ proc unit_instances {path} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    if {[regexp $pattern [$inst getName]]} {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
       lappend found $inst
     }
   }

@@ -10,8 +10,9 @@ source [file join [file dirname [info script]] geometry.tcl]
 # ----------------------------------------------------------------------------
 
 # Keep-outs cover the channels, the strip between each row of tiles and the
-# die edge, and a margin along each tile's pin edge, where the top's wires
-# drop onto about 940 pins. They are made by removing the rows under them:
+# die edge, a margin along each tile's pin edge, where the top's wires drop
+# onto about 940 pins, and a margin beside the outer tiles, whose M1 and M2
+# obstructions the rails of an abutting row would short. They are made by removing the rows under them:
 # a placement blockage would do the same, but the global placer then counts
 # its whole area against every region and diverges.
 proc add_keepout {x0 y0 x1 y1} {
@@ -28,10 +29,14 @@ for {set index 0} {$index < 8} {incr index} {
   if {$column > 0} {
     lassign [inst_box [lindex $tiles [expr {$index - 1}]]] - - west_x1
     set x0 [expr {($west_x1 + $x0) / 2}]
+  } else {
+    set x0 [expr {$x0 - $::fp_tile_side_keepout}]
   }
   if {$column < 3} {
     lassign [inst_box [lindex $tiles [expr {$index + 1}]]] east_x0
     set x1 [expr {($x1 + $east_x0) / 2}]
+  } else {
+    set x1 [expr {$x1 + $::fp_tile_side_keepout}]
   }
   if {$index < 4} {
     lappend keepouts [add_keepout $x0 [expr {$y0 - $::fp_spine_keepout}] $x1 $die_y1]
@@ -41,14 +46,19 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # SRAMs: a narrow keep-out on the pin edge leaves room for the sweep logic
-# and the hold buffers between the two macros.
-lassign [srams_by_name] west_sram east_sram
-lassign [inst_box $west_sram] x0 y0 x1 y1
-lappend keepouts [add_keepout [expr {$x0 - $::fp_sram_keepout}] [expr {$y0 - $::fp_sram_keepout}] \
-  [expr {$x1 + $::fp_sram_pin_keepout}] [expr {$y1 + $::fp_sram_keepout}]]
-lassign [inst_box $east_sram] x0 y0 x1 y1
-lappend keepouts [add_keepout [expr {$x0 - $::fp_sram_pin_keepout}] [expr {$y0 - $::fp_sram_keepout}] \
-  [expr {$x1 + $::fp_sram_keepout}] [expr {$y1 + $::fp_sram_keepout}]]
+# and the hold buffers beside the pins.
+foreach sram [srams_by_name] {
+  lassign [inst_box $sram] x0 y0 x1 y1
+  set west_margin $::fp_sram_keepout
+  set east_margin $::fp_sram_keepout
+  if {[sram_pin_edge $sram] == "east"} {
+    set east_margin $::fp_sram_pin_keepout
+  } else {
+    set west_margin $::fp_sram_pin_keepout
+  }
+  lappend keepouts [add_keepout [expr {$x0 - $west_margin}] [expr {$y0 - $::fp_sram_keepout}] \
+    [expr {$x1 + $east_margin}] [expr {$y1 + $::fp_sram_keepout}]]
+}
 
 # ----------------------------------------------------------------------------
 # Row cutting

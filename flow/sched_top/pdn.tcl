@@ -40,7 +40,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 10.8 -spacing 5.112 -offs
 
 # M7 crosses the tiles' M6 supply pins and carries the supply down to the
 # spine. Its straps take about a tenth of the layer, and signals use the rest.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -spacing 4.856 -offset 1.080
+add_pdn_stripe -grid top -layer M7 -width $::fp_m7_width -pitch $::fp_m7_pitch \
+  -spacing [expr {$::fp_m7_pitch / 2 - $::fp_m7_width}] -offset $::fp_m7_offset
 
 # Power-only layers
 add_pdn_stripe -grid top -layer M8 -width 1.600 -pitch 10.0 -spacing 3.400 -offset 2.000
@@ -51,12 +52,11 @@ add_pdn_stripe -grid top -layer M8 -width 1.600 -pitch 10.0 -spacing 3.400 -offs
 # die's edge and the core ends 2.16 um inside it. Straps 3.5 um apart were
 # seen to lose every second one, so they stand 4.5 um apart.
 set m9_width 1.600
-set m9_positions {-4.5 0.0 4.5}
 set rails {VDD VSS}
 for {set index 0} {$index < [llength $bump_columns]} {incr index} {
   set column_x [lindex $bump_columns $index]
   set rail [lindex $rails [expr {$index % 2}]]
-  foreach position $m9_positions {
+  foreach position $::fp_m9_straps {
     # The offset gives a strap's centre line, counted from the core's edge.
     set offset [expr {$column_x + $position - $core_x0}]
     add_pdn_stripe -grid top -layer M9 -nets $rail -width $m9_width \

@@ -54,16 +54,54 @@ proc ports_matching {pattern} {
 # Placement along an edge
 # ----------------------------------------------------------------------------
 
-# Even spread along one edge
+# Spread along one edge. Pins on M7, which leave through the north and south
+# edges, take only places clear of the M7 straps, on the M7 pitch.
+proc pin_positions {layer low high count} {
+  if {$count == 0} {
+    return {}
+  }
+  if {$layer != "M7"} {
+    set step [expr {$count > 1 ? ($high - $low) / ($count - 1) : 0}]
+    set positions {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend positions [expr {$low + $index * $step}]
+    }
+    return $positions
+  }
+  set pitch [layer_pitch M7]
+  set clearance [expr {$::fp_m7_width / 2 + 0.1}]
+  set straps [m7_straps [expr {min($low, $high)}] [expr {max($low, $high)}]]
+  set free {}
+  set direction [expr {$high >= $low ? 1 : -1}]
+  set first [expr {$::fp_m7_track + round(($low - $::fp_m7_track) / $pitch) * $pitch}]
+  set last  [expr {$::fp_m7_track + round(($high - $::fp_m7_track) / $pitch) * $pitch}]
+  for {set x $first} {($x - $last) * $direction <= 1e-9} \
+      {set x [expr {$x + $direction * $pitch}]} {
+    set clear 1
+    foreach strap $straps {
+      if {abs($x - $strap) < $clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $x
+    }
+  }
+  if {[llength $free] < $count} {
+    error "pins: $count pins need more than the [llength $free] free M7 places from $low to $high"
+  }
+  set positions {}
+  for {set index 0} {$index < $count} {incr index} {
+    set pick [expr {$count > 1 ? round(double($index) * ([llength $free] - 1) / ($count - 1)) : 0}]
+    lappend positions [lindex $free $pick]
+  }
+  return $positions
+}
+
 proc place_along {names edge layer low high} {
   lassign [die_box] dx0 dy0 dx1 dy1
-  set count [llength $names]
-  if {$count == 0} {
-    return
-  }
-  set step [expr {$count > 1 ? ($high - $low) / ($count - 1) : 0}]
-  set position $low
-  foreach name $names {
+  foreach name $names position [pin_positions $layer $low $high [llength $names]] {
     take_port $name
     switch $edge {
       west  { set location [list $dx0 $position] }
@@ -78,7 +116,6 @@ proc place_along {names edge layer low high} {
     }
     place_pin -pin_name $name -layer $layer -location $location \
       -pin_size $size -force_to_die_boundary
-    set position [expr {$position + $step}]
   }
 }
 
@@ -164,41 +201,85 @@ place_along $south_grant east M4 [expr {$spine_y0 - 1.0}] [expr {$die_y0 + $edge
 # ----------------------------------------------------------------------------
 
 # Each tile's 20 chains enter above (north row) or below (south row) its
-# column and run over the tile on M7 to its pin edge.
-set tiles [tiles_by_index]
-for {set index 0} {$index < 8} {incr index} {
-  set chains {}
-  for {set chain 0} {$chain < 20} {incr chain} {
-    set chains [concat $chains [scan_pair [expr {20 * $index + $chain}]]]
+# column and run straight over the tile on M7 to the tile's own scan pins.
+# Over a tile only M7 is open, so each port stands at the free M7 place
+# nearest to its pin's x, or the wire would have to go round the tile.
+set ::used_m7 [dict create]
+proc nearest_free_m7 {x} {
+  set pitch [layer_pitch M7]
+  set clearance [expr {$::fp_m7_width / 2 + 0.1}]
+  set straps [m7_straps [expr {$x - 10}] [expr {$x + 10}]]
+  set centre [expr {round(($x - $::fp_m7_track) / $pitch)}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach track [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+      set candidate [expr {$::fp_m7_track + $track * $pitch}]
+      set clear [expr {![dict exists $::used_m7 $track]}]
+      foreach strap $straps {
+        if {abs($candidate - $strap) < $clearance} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        dict set ::used_m7 $track 1
+        return $candidate
+      }
+    }
   }
-  lassign [inst_box [lindex $tiles $index]] x0 - x1
-  set low [expr {($x0 + $x1) / 2 - 20.0}]
-  set high [expr {($x0 + $x1) / 2 + 20.0}]
-  place_along $chains [expr {$index < 4 ? "north" : "south"}] M7 $low $high
+  error "pins: no free M7 place near x $x"
 }
+
+set tile_master [[ord::get_db] findMaster sched_tile]
+proc master_pin_x {master name} {
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    error "pins: sched_tile has no pin $name"
+  }
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  return [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+set tiles [tiles_by_index]
+set over_tiles {}
+for {set index 0} {$index < 8} {incr index} {
+  lassign [inst_box [lindex $tiles $index]] tile_x
+  set edge [expr {$index < 4 ? "north" : "south"}]
+  for {set chain 0} {$chain < 20} {incr chain} {
+    foreach direction {in out} {
+      set port "scan_${direction}\[[expr {20 * $index + $chain}]\]"
+      set x [nearest_free_m7 [expr {$tile_x + [master_pin_x $tile_master "scan_${direction}\[$chain\]"]}]]
+      place_along [list $port] $edge M7 $x $x
+      lappend over_tiles $port
+    }
+  }
+}
+
+# The router and the repairs keep these nets on M6 and M7, and the estimates
+# price them so. Buffers on them pass the rule on.
+set_net_routing -layers M6-M7 [get_nets -of_objects [get_ports $over_tiles]]
 
 # The clocks enter at the centre of the south edge and run up the channel
 # between columns 1 and 2, so that the tree starts at the die's centre.
 place_along {clk} south M7 [expr {$die_centre - 0.512}] [expr {$die_centre - 0.512}]
 place_along {axi_clk} south M7 [expr {$die_centre + 0.512}] [expr {$die_centre + 0.512}]
 
-# The top's own chains, scan_en and test_mode share the centre channel.
+# The top's own chains enter and leave over the west end, where most of the
+# top's flops stand, chains 160 to 169 on the north edge and 170 to 179 on
+# the south edge. test_mode goes there too, beside the reset synchronizers
+# that it bypasses. scan_en, which reaches every scan flop and clock gate,
+# stays beside the clocks at the centre.
+lassign [inst_box [lindex $tiles 0]] west_end_x1
 set north_top {}
 for {set chain 160} {$chain < 170} {incr chain} {
   set north_top [concat $north_top [scan_pair $chain]]
 }
-place_along $north_top north M7 [expr {$die_centre - 3.84}] [expr {$die_centre + 3.84}]
-
-set south_west {scan_en}
-for {set chain 170} {$chain < 175} {incr chain} {
-  set south_west [concat $south_west [scan_pair $chain]]
+set south_top {}
+for {set chain 170} {$chain < 180} {incr chain} {
+  set south_top [concat $south_top [scan_pair $chain]]
 }
-set south_east {test_mode}
-for {set chain 175} {$chain < 180} {incr chain} {
-  set south_east [concat $south_east [scan_pair $chain]]
-}
-place_along $south_west south M7 [expr {$die_centre - 1.28}] [expr {$die_centre - 4.48}]
-place_along $south_east south M7 [expr {$die_centre + 1.28}] [expr {$die_centre + 4.48}]
+lappend south_top test_mode
+place_along $north_top north M7 $edge_margin [expr {$west_end_x1 - $edge_margin}]
+place_along $south_top south M7 $edge_margin [expr {$west_end_x1 - $edge_margin}]
+place_along {scan_en} south M7 [expr {$die_centre - 1.28}] [expr {$die_centre - 1.28}]
 
 # ----------------------------------------------------------------------------
 # Completeness

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # sched_top.def
-# Top floorplan with a turned tile and a wide channel
+# Top floorplan with a turned tile, a wide channel and an unmirrored SRAM
 # ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -9,7 +9,7 @@ DESIGN sched_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 479520 239760 ) ;
 ROW ROW_0 asap7sc7p5t 2160 100170 N DO 900 BY 1 STEP 54 0 ;
-COMPONENTS 11 ;
+COMPONENTS 10 ;
     - u_tile_0 sched_tile + FIRM ( 55296 152010 ) N ;
     - u_tile_4 sched_tile + FIRM ( 55296 2160 ) FS ;
     - u_tile_1 sched_tile + FIRM ( 149904 152010 ) N ;
@@ -18,8 +18,7 @@ COMPONENTS 11 ;
     - u_tile_6 sched_tile + FIRM ( 248832 2160 ) FS ;
     - u_tile_3 sched_tile + FIRM ( 343440 152010 ) N ;
     - u_tile_7 sched_tile + FIRM ( 343440 2160 ) FS ;
-    - class_sweep\[0\].u_sram.u_macro fakeram7_64x256 + FIRM ( 345168 97200 ) FN ;
-    - class_sweep\[1\].u_sram.u_macro fakeram7_64x256 + FIRM ( 393444 97200 ) N ;
+    - class_sweep\[0\].u_sram.u_macro fakeram7_64x256 + FIRM ( 345168 97200 ) N ;
     - u_grant_egress.valid_q\[0\] SDFHx1_ASAP7_75t_L + FIRM ( 460000 100170 ) N ;
 END COMPONENTS
 PINS 3 ;
