@@ -1,7 +1,11 @@
-==============================================================================
-design_review.rst
-Findings of the plan reviews and their disposition
-==============================================================================
+.. --------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the plan reviews and their disposition
+.. --------------------------------------------------------------------------
+
+######################
+Design review findings
+######################
 
 1 Scope
 =======
@@ -39,8 +43,8 @@ R6    A cleared VOQ keeps its held pair       medium    Hold only while the VOQ 
       locked                                            non-empty and its head not last
 R7    Sixteen tile chains exceed 400 flops    medium    20 chains per tile at every class   floorplan and scan check
       at three classes                                  setting, 20 at the top
-R8    The asynchronous assertion of one       low      Every consumer uses registers after  ``reset_axi``, crossing
-      reset reaches the other domain's                  the synchronizer (see S5)           check
+R8    The asynchronous assertion of one       low       Every consumer uses registers       ``reset_axi``, crossing
+      reset reaches the other domain's                  after the synchronizer (see S5)     check
       handshake untimed
 R9    Idle and partial-load power miss 15%    high      Status data gated by valid, beat    power script on routed
       and 35%                                           registers gated by flags, sweep     netlists

@@ -1,7 +1,11 @@
-==============================================================================
-floorplan.rst
-Top-level floorplan, pins and power grid
-==============================================================================
+.. --------------------------------------------------------------------------
+.. floorplan.rst
+.. Top-level floorplan, pins and power grid
+.. --------------------------------------------------------------------------
+
+#########
+Floorplan
+#########
 
 1 Outline
 =========

@@ -1,7 +1,11 @@
-==============================================================================
-interface.rst
-Ports, registers and timing windows of the scheduler
-==============================================================================
+.. --------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and timing windows of the scheduler
+.. --------------------------------------------------------------------------
+
+#########
+Interface
+#########
 
 1 Top-level ports
 =================
@@ -187,21 +191,21 @@ belongs to. Successive slots' grants are 10 cycles apart.
 Both resets are asynchronous inputs and must stay low for at least the
 minimum length below. Each is released synchronously to its own clock.
 
-============  ====================  ===========================================
-Reset         Minimum length        What a reset of this domain alone does
-============  ====================  ===========================================
-``rst_n``     12 ``clk`` cycles     clears all matching state, pointers, ages,
-                                    counters and the grant outputs, cuts any
-                                    packet in progress, stops BIST and starts
-                                    the sweep's clearing pass. ``status_ready``
-                                    falls. The AXI block holds ``awready`` and
-                                    ``arready`` low, and the registers keep
-                                    their values.
-``axi_rst_n`` 8 ``axi_clk`` cycles  returns the AXI block and its registers to
-                                    their reset values and drops any transfer
-                                    in progress. Matching goes on, with the
-                                    reset value of the age limit.
-============  ====================  ===========================================
+=============  ======================  ===========================================
+Reset          Minimum length          What a reset of this domain alone does
+=============  ======================  ===========================================
+``rst_n``      12 ``clk`` cycles       clears all matching state, pointers, ages,
+                                       counters and the grant outputs, cuts any
+                                       packet in progress, stops BIST and starts
+                                       the sweep's clearing pass. ``status_ready``
+                                       falls. The AXI block holds ``awready`` and
+                                       ``arready`` low, and the registers keep
+                                       their values.
+``axi_rst_n``  8 ``axi_clk`` cycles    returns the AXI block and its registers to
+                                       their reset values and drops any transfer
+                                       in progress. Matching goes on, with the
+                                       reset value of the age limit.
+=============  ======================  ===========================================
 
 ``status_ready`` rises 7 ``clk`` cycles after the first ``clk`` edge at
 which ``rst_n`` is seen high, so never earlier, and the first cycle in which
@@ -227,23 +231,23 @@ fields in bytes whose ``wstrb`` bit is set.
 The register map is below. Reads of unlisted addresses return zero, and
 writes to them are ignored.
 
-======  ================  ======  =========  ==================================
-Offset  Name              Access  Reset      Fields
-======  ================  ======  =========  ==================================
-0x000   ``ID``            RO      0x4452524D identification
-0x004   ``PARAMS``        RO      --         7:0 ports (64), 9:8 ``CLASSES``
-0x008   ``CONTROL``       WO      0          bit 0: write 1 to clear every
-                                             grant counter
-0x00C   ``AGE_LIMIT``     RW      4          3:0 age at which an input is
-                                             aged; 0 turns ageing off
-0x010   ``BIST_CONTROL``  WO      0          bit 0: write 1 to start the SRAM
-                                             test
-0x014   ``BIST_STATUS``   RO      0          bit 0 busy, bit 1 done, bit 4+c
-                                             fail of class c's SRAM
-0x100   ``GRANT_COUNT``   RO      0          one word a port, at 0x100 + 4p:
-                                             grants of output p, wrapping at
-                                             2^32
-======  ================  ======  =========  ==================================
+======  ================  ======  ==========  ==================================
+Offset  Name              Access  Reset       Fields
+======  ================  ======  ==========  ==================================
+0x000   ``ID``            RO      0x4452524D  identification
+0x004   ``PARAMS``        RO      --          7:0 ports (64), 9:8 ``CLASSES``
+0x008   ``CONTROL``       WO      0           bit 0: write 1 to clear every
+                                              grant counter
+0x00C   ``AGE_LIMIT``     RW      4           3:0 age at which an input is
+                                              aged; 0 turns ageing off
+0x010   ``BIST_CONTROL``  WO      0           bit 0: write 1 to start the SRAM
+                                              test
+0x014   ``BIST_STATUS``   RO      0           bit 0 busy, bit 1 done, bit 4+c
+                                              fail of class c's SRAM
+0x100   ``GRANT_COUNT``   RO      0           one word a port, at 0x100 + 4p:
+                                              grants of output p, wrapping at
+                                              2^32
+======  ================  ======  ==========  ==================================
 
 The outcome of requests that meet on one register or resource is as follows.
 

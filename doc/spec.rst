@@ -1,7 +1,11 @@
-==============================================================================
-spec.rst
-Packet-mode DRRM scheduler specification
-==============================================================================
+.. --------------------------------------------------------------------------
+.. spec.rst
+.. Packet-mode DRRM scheduler specification
+.. --------------------------------------------------------------------------
+
+#######################
+Scheduler specification
+#######################
 
 1 Function
 ==========
@@ -25,22 +29,22 @@ a top level (``sched_top``). Tile k owns inputs and outputs 8k to 8k+7.
 The state below defines the function. Pointers and ages count ports modulo
 64. Every item is cleared by the core reset.
 
-==================  ==========================================================
-State               Meaning
-==================  ==========================================================
-``ne[i][c][o]``     VOQ (i, o) of class c is non-empty
-``last[i][c][o]``   the head cell of that VOQ is the last of its packet
-``rptr[i][c]``      request pointer of input i in class c
-``gptr[o][c]``      grant pointer of output o in class c
-``hold[i]``         input i holds its match
-``busy[o]``         output o is held
-``copy[o]``         the last slot's grant of output o: valid, class, input
-``aged[o][c][i]``   input i is aged at output o in class c
-``refused[o][c][i]`` input i requested o in class c and lost since the last
-                    visit of o
-``granted[o][i]``   o granted i, in any class, since the last visit of o
-``age[c][o][i]``    4-bit age, held in class c's SRAM, row o
-==================  ==========================================================
+=====================  ==========================================================
+State                  Meaning
+=====================  ==========================================================
+``ne[i][c][o]``        VOQ (i, o) of class c is non-empty
+``last[i][c][o]``      the head cell of that VOQ is the last of its packet
+``rptr[i][c]``         request pointer of input i in class c
+``gptr[o][c]``         grant pointer of output o in class c
+``hold[i]``            input i holds its match
+``busy[o]``            output o is held
+``copy[o]``            the last slot's grant of output o: valid, class, input
+``aged[o][c][i]``      input i is aged at output o in class c
+``refused[o][c][i]``   input i requested o in class c and lost since the last
+                       visit of o
+``granted[o][i]``      o granted i, in any class, since the last visit of o
+``age[c][o][i]``       4-bit age, held in class c's SRAM, row o
+=====================  ==========================================================
 
 1.2 Matching in one slot
 ------------------------
@@ -205,14 +209,14 @@ carries.
 3 Clocks, resets and modes
 ==========================
 
-============  ========  ========  ===========================================
-Clock         Port      Period    Notes
-============  ========  ========  ===========================================
-``core_clk``  ``clk``   952 ps    SS, 0.63 V, 100 C
-``axi_clk``   ``axi_clk`` 1904 ps divided by 2 outside, rising edges aligned
-                                  with ``core_clk``, timed as synchronous
-shift         both      10 ns     mode ``shift``, ``scan_en`` = 1
-============  ========  ========  ===========================================
+============  =============  ========  ===========================================
+Clock         Port           Period    Notes
+============  =============  ========  ===========================================
+``core_clk``  ``clk``        952 ps    SS, 0.63 V, 100 C
+``axi_clk``   ``axi_clk``    1904 ps   divided by 2 outside, rising edges aligned
+                                       with ``core_clk``, timed as synchronous
+shift         both           10 ns     mode ``shift``, ``scan_en`` = 1
+============  =============  ========  ===========================================
 
 There are two modes, ``func`` and ``shift``. Uncertainty is 30 ps for setup
 and 8 ps for hold, and OCV is 5% in both modes.

@@ -1,7 +1,11 @@
-==============================================================================
-01_die_size.rst
-Run 01: first layout at CLASSES = 1
-==============================================================================
+.. --------------------------------------------------------------------------
+.. 01_die_size.rst
+.. Run 01: first layout at CLASSES = 1
+.. --------------------------------------------------------------------------
+
+#####################
+Run 01: tile die size
+#####################
 
 1 Run
 =====

@@ -1,7 +1,11 @@
-==============================================================================
-02_first_route.rst
-Run 02: first routed tile, 87.75 um core
-==============================================================================
+.. --------------------------------------------------------------------------
+.. 02_first_route.rst
+.. Run 02: first routed tile, 87.75 um core
+.. --------------------------------------------------------------------------
+
+#########################
+Run 02: first routed tile
+#########################
 
 1 Run
 =====

@@ -1,7 +1,11 @@
-==============================================================================
-03_tile_signoff.rst
-First whole sign-off run of the routed tile
-==============================================================================
+.. --------------------------------------------------------------------------
+.. 03_tile_signoff.rst
+.. First whole sign-off run of the routed tile
+.. --------------------------------------------------------------------------
+
+###########################
+Run 03: first tile sign-off
+###########################
 
 1 Run
 =====

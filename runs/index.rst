@@ -1,7 +1,11 @@
-==============================================================================
-index.rst
-Layout runs of the scheduler tile
-==============================================================================
+.. --------------------------------------------------------------------------
+.. index.rst
+.. Layout runs of the scheduler tile
+.. --------------------------------------------------------------------------
+
+####
+Runs
+####
 
 1 Runs
 ======
