@@ -385,7 +385,7 @@ def trace_chains(layout, first, count):
                     return inst
             for inst, pin in connections:
                 master = layout.components.get(inst, ("",))[0]
-                if pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+                if pin == "A" and re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", master):
                     output = inst_nets[inst].get("Y")
                     if output is not None and output not in seen:
                         seen.add(output)
