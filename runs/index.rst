@@ -69,3 +69,7 @@ Run 06 was then given to the sign-off command in full (record
 03_tile_signoff). Run 07 is the tile rebuilt after it, with the grid's
 straps every 7.2 um and the spine port's load fix, from ``make route-tile
 report-route-tile``. Its overflow was not read.
+
+The top's runs are recorded apart: run 04 is its first route
+(04_top_route), from ``make route-top report-route-top``: SS WNS +40.7 ps,
+FF hold +11.0 ps, no router violations, 32,834 cells at 57.9%.
