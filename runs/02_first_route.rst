@@ -15,7 +15,7 @@ of run 01 and the larger core. Global route was run alone first
 (``make grt-tile``) and judged before the detailed route
 (``make route-tile``). The final step, the GDS, the reports, the views and
 the equivalence check followed (``make def-tile gds-tile report-route-tile
-abstract-tile picture-route-tile eqcheck-tile``).
+abstract-tile picture-route-tile equiv-tile``).
 
 2 Global route
 ==============
@@ -75,7 +75,7 @@ The design has 43,678 cells: 26.3% LVT, 63.7% RVT and 10.0% SLVT.
 5 Equivalence
 =============
 
-``make eqcheck-tile`` proved the routed netlist equal to the RTL in 35 s
+``make equiv-tile`` proved the routed netlist equal to the RTL in 35 s
 (exit 0), and the netlist written from the placed database as well. The
 same rule, given a copy of the routed netlist with one AND2x2 changed into
 an OR2x2, ended with exit 1 after 7 min and failed the make, as it must.
@@ -98,7 +98,7 @@ Command                                             Time (s)
 ``make report-tile report-cts-tile``                43
 ``make report-route-tile``
 ``make abstract-tile picture-route-tile``           102
-``make eqcheck-tile``                               26
+``make equiv-tile``                               26
 ==================================================  ========
 
 7 Not checked

@@ -61,7 +61,7 @@ figure above.
 Run 05 took the tile from synthesis to the GDS, the reports, the views and
 the picture in one call (``make gds-tile report-tile report-cts-tile
 report-route-tile abstract-tile picture-route-tile``) in 5 min 13 s, after
-the thread count had been taken out of the stamps. ``make eqcheck-tile``
+the thread count had been taken out of the stamps. ``make equiv-tile``
 then took 23 s. Run 06 repeated it from the floorplan on, after a change to
 the comments of the tile's settings alone, in 4 min 15 s and 18 s.
 
