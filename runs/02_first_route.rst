@@ -98,7 +98,7 @@ Command                                             Time (s)
 ``make report-tile report-cts-tile``                43
 ``make report-route-tile``
 ``make abstract-tile picture-route-tile``           102
-``make equiv-tile``                               26
+``make equiv-tile``                                  26
 ==================================================  ========
 
 7 Not checked
