@@ -99,7 +99,7 @@ module sched_tb;
 
   localparam int CORE_RESET_CYCLES = 12;
   localparam int AXI_RESET_CYCLES  = 8;
-  localparam int READY_LIMIT       = 10;
+  localparam int READY_CYCLES      = 7;
   localparam int LAST_WINDOW       = 8;
   localparam int NO_DEADLINE       = 1 << 30;
   localparam int URGENT            = -1;
@@ -147,9 +147,12 @@ module sched_tb;
   int core_fall_cycle;
   int core_rise_cycle;
   int core_low_count;
-  bit ready_low_seen;
   int ready_updates;
   int resets_seen;
+
+  // Grant fields shown while grant_valid is low
+  bit [5:0] shown_input [PORTS];
+  bit [1:0] shown_class [PORTS];
 
   // AXI reset tracking
   int axi_low_count;
@@ -286,6 +289,7 @@ module sched_tb;
   flow_t      flows    [$];
   int         flow_backlog;
   arrival_t   arrivals [$];
+  arrival_t   flush_plan [$];
   int         random_load;
   int         random_in_low;
   int         random_in_high;
@@ -347,6 +351,13 @@ module sched_tb;
   int           r_wait;
   int           read_start_cycle;
   int           read_count_low;
+
+  // Slave outputs and ready inputs at the previous AXI edge
+  bit           last_bvalid;
+  bit           last_bready;
+  bit           last_rvalid;
+  bit           last_rready;
+  bit [31:0]    last_rdata;
 
   // SRAM test tracking
   int           bist_done_slot;
@@ -752,6 +763,13 @@ module sched_tb;
         arrivals.delete(k);
       end
 
+    for (int k = flush_plan.size() - 1; k >= 0; k--)
+      if (flush_plan[k].at_slot <= slot_now) begin
+        if (head_left[flush_plan[k].input_port][flush_plan[k].class_id][flush_plan[k].output_port] > 0)
+          flush_voq(flush_plan[k].input_port, flush_plan[k].class_id, flush_plan[k].output_port);
+        flush_plan.delete(k);
+      end
+
     if (random_load > 0)
       for (int i = random_in_low; i <= random_in_high; i++)
         if (chance(random_load)) begin
@@ -831,6 +849,33 @@ module sched_tb;
     link_grants(valid, class_bus, input_bus, cycle_count + 1, models[0].slot);
   endfunction
 
+  // The fields of an output without a grant keep the values of its last
+  // grant. In a cycle in which other outputs show grants the design loads
+  // every lane of the grant beat, so zero is accepted there as well, and
+  // during a core reset.
+  function automatic void check_grant_fields(bit resetting);
+    bit any_shown;
+    any_shown = (grant_valid !== '0);
+    for (int o = 0; o < port_count; o++) begin
+      logic [5:0] input_now;
+      logic [1:0] class_now;
+      input_now = grant_input[6*o +: 6];
+      class_now = grant_class[2*o +: 2];
+      if (grant_valid[o] === 1'b1) begin
+        shown_input[o] = input_now;
+        shown_class[o] = class_now;
+      end else if (input_now === shown_input[o] && class_now === shown_class[o]) begin
+        continue;
+      end else if ((any_shown || resetting) && input_now === '0 && class_now === '0) begin
+        shown_input[o] = '0;
+        shown_class[o] = '0;
+      end else begin
+        fail($sformatf("output %0d shows input %0d class %0d without a grant, last grant input %0d class %0d",
+                       o, input_now, class_now, shown_input[o], shown_class[o]));
+      end
+    end
+  endfunction
+
   // ==========================================================================
   // Per-cycle checks of the core side
   // ==========================================================================
@@ -843,7 +888,6 @@ module sched_tb;
       if (core_state != CORE_IN_RESET) begin
         core_state      = CORE_IN_RESET;
         core_fall_cycle = cycle_count;
-        ready_low_seen  = 0;
         link_cut();
       end
       core_low_count = core_low_count + 1;
@@ -860,9 +904,6 @@ module sched_tb;
     if (core_state == CORE_BEFORE)
       return;
 
-    if (status_ready === 1'b0 && core_state != CORE_RUNNING)
-      ready_low_seen = 1;
-
     // Reset in progress: the pipeline may still finish its slot
     if (core_state == CORE_IN_RESET || core_state == CORE_RELEASED) begin
       if (cycle_count - core_fall_cycle < CORE_RESET_CYCLES) begin
@@ -877,17 +918,23 @@ module sched_tb;
         if (core_state == CORE_IN_RESET && status_ready !== 1'b0)
           fail("status_ready high during the core reset");
       end
+      check_grant_fields(1);
+
+      // Seven cycles after the first edge that sees rst_n high, counted
+      // from that edge, is the first cycle in which status_ready is high.
+      // The bench samples each cycle at its closing edge.
       if (core_state == CORE_RELEASED) begin
-        if (status_ready === 1'b1 && ready_low_seen) begin
-          if (cycle_count - core_rise_cycle > READY_LIMIT)
-            fail($sformatf("status_ready rose %0d cycles after rst_n", cycle_count - core_rise_cycle));
+        if (cycle_count - core_rise_cycle < READY_CYCLES) begin
+          if (status_ready !== 1'b0)
+            fail($sformatf("status_ready high in cycle %0d after the first edge with rst_n high",
+                           cycle_count - core_rise_cycle));
+        end else begin
+          if (status_ready !== 1'b1)
+            fail($sformatf("status_ready not high in cycle %0d after the first edge with rst_n high",
+                           READY_CYCLES));
           core_state    = CORE_RUNNING;
           ready_updates = $countones(status_valid);
           new_model();
-        end else if (cycle_count - core_rise_cycle >= READY_LIMIT) begin
-          fail("status_ready did not rise after the core reset");
-        end else if (status_ready !== 1'b0 && status_ready !== 1'b1) begin
-          fail("status_ready unknown after the core reset");
         end
       end
       if (core_state != CORE_RUNNING)
@@ -910,6 +957,7 @@ module sched_tb;
     end
 
     compare_grants(0);
+    check_grant_fields(0);
     if (models[0].phase == 7 && !link_early)
       link_grants(grant_valid, grant_class, grant_input, cycle_count, models[0].slot);
     if (models[0].phase == 6 && link_early)
@@ -1003,6 +1051,10 @@ module sched_tb;
       axi_low_count      = axi_low_count + 1;
       if (axi_low_count >= 4 && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1))
         fail("AXI address ready during the AXI reset");
+      if (axi_low_count >= 4 && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
+        fail("AXI response valid during the AXI reset");
+      last_bvalid        = 0;
+      last_rvalid        = 0;
       axi_started        = 1;
       age_limit_register = 4;
       foreach (models[k])
@@ -1037,6 +1089,23 @@ module sched_tb;
       fail("bvalid without a write outstanding");
     if (s_axi_rvalid === 1'b1 && !(read_state == 2))
       fail("rvalid without a read outstanding");
+    if (s_axi_bresp !== 2'b00 || s_axi_rresp !== 2'b00)
+      fail($sformatf("response other than OKAY: bresp %b rresp %b", s_axi_bresp, s_axi_rresp));
+    if (write_state == 2 && s_axi_awready === 1'b1)
+      fail("awready with a write response outstanding");
+    if (read_state == 2 && s_axi_arready === 1'b1)
+      fail("arready with a read outstanding");
+
+    // A response stays, unchanged, until it is taken
+    if (last_bvalid && !last_bready && s_axi_bvalid !== 1'b1)
+      fail("bvalid fell before bready");
+    if (last_rvalid && !last_rready && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== last_rdata))
+      fail("read response changed before rready");
+    last_bvalid = s_axi_bvalid === 1'b1;
+    last_bready = s_axi_bready;
+    last_rvalid = s_axi_rvalid === 1'b1;
+    last_rready = s_axi_rready;
+    last_rdata  = s_axi_rdata;
 
     // Write channel
     if (write_state == 1) begin
@@ -1250,6 +1319,7 @@ module sched_tb;
     function void clear_traffic();
       flows.delete();
       arrivals.delete();
+      flush_plan.delete();
       random_load           = 0;
       random_flush_permille = 0;
       random_bogus_permille = 0;
@@ -1306,7 +1376,7 @@ module sched_tb;
           for (int o = 0; o < port_count; o++)
             if (head_left[i][c][o] != 0 || backlog_count[i][c][o] != 0 || flushing[i][c][o])
               return 0;
-      return arrivals.size() == 0 && injections.size() == 0;
+      return arrivals.size() == 0 && flush_plan.size() == 0 && injections.size() == 0;
     endfunction
 
     // Stop offering packets and wait until every VOQ and hold is empty
@@ -1488,6 +1558,34 @@ module sched_tb;
     // Run: packets
     // ==========================================================================
 
+    // Every input steps down (step -1) or up (step 1) through the outputs,
+    // one a slot, and every output meets the inputs in the same order. Each
+    // arbiter then sees a single request at every position, just below its
+    // pointer, so that the search wraps, or exactly at it.
+    task sweep_single_requests(int step);
+      int start_slot;
+      start_slot = current_slot();
+      for (int s = 0; s < PORTS; s++)
+        for (int i = 0; i < port_count; i++)
+          arrive(i, 0, (3 * PORTS + 17 - i + step * s) % PORTS, 1, start_slot + 1 + s);
+      wait_slots(PORTS + 4);
+      for (int i = 0; i < port_count; i++)
+        if (last_grant_slot[i][0][(3 * PORTS + 17 - i + step * (PORTS - 1)) % PORTS] != start_slot + PORTS + 1)
+          fail($sformatf("input %0d was not matched in every slot of the sweep", i));
+      drain();
+    endtask
+
+    // Every input holds every output once, with two-cell packets
+    task hold_every_pair();
+      int start_slot;
+      start_slot = current_slot();
+      for (int r = 0; r < PORTS; r++)
+        for (int i = 0; i < port_count; i++)
+          arrive(i, 0, (i + r) % PORTS, 2, start_slot + 1 + 2 * r);
+      wait_slots(2 * PORTS + 4);
+      drain();
+    endtask
+
     task run_packets();
       int start_slot;
       cycle_limit = 30000;
@@ -1602,6 +1700,14 @@ module sched_tb;
       if (last_grant_slot[40][0][41] < start_slot + 40)
         fail("packets arriving later on one VOQ were not all served");
       drain();
+
+      // Single requests at every position of every arbiter
+      set_link(1, 1, 1, 1);
+      sweep_single_requests(-1);
+      sweep_single_requests(1);
+
+      // Held pairs of every input and output
+      hold_every_pair();
 
       check_counters();
     endtask
@@ -1748,7 +1854,7 @@ module sched_tb;
 
     task run_ageing();
       int wait_bound;
-      cycle_limit = 40000;
+      cycle_limit = 120000;
       set_link(1, 1, 1, 1);
       flow_backlog = 2;
 
@@ -1830,6 +1936,411 @@ module sched_tb;
       if (models[0].aged_grants == 0)
         fail("no grant went to an aged input");
       check_counters();
+
+      run_planned_contests();
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Planned contests around visits
+    // ==========================================================================
+
+    // Each planned contest reserves its output and inputs from its first
+    // arrival to its last grant, so that no other traffic meets it. The
+    // slots rely on a sweep that runs without a pause, which the planned
+    // traffic itself ensures.
+    int plan_input_from  [PORTS][$];
+    int plan_input_to    [PORTS][$];
+    int plan_output_from [PORTS][$];
+    int plan_output_to   [PORTS][$];
+    int plan_grant_slots [PORTS][PORTS][$];
+    int plan_begin;
+    int plan_end;
+    int plan_count;
+
+    typedef struct {
+      int input_port;
+      int output_port;
+      int slot;
+    } planned_grant_t;
+
+    planned_grant_t planned_grants [$];
+
+    function void plan_start();
+      for (int p = 0; p < port_count; p++) begin
+        plan_input_from[p].delete();
+        plan_input_to[p].delete();
+        plan_output_from[p].delete();
+        plan_output_to[p].delete();
+        for (int o = 0; o < port_count; o++)
+          plan_grant_slots[p][o].delete();
+      end
+      plan_begin = current_slot() + 4;
+      plan_end   = current_slot();
+      plan_count = 0;
+      planned_grants.delete();
+    endfunction
+
+    function bit input_free(int p, int first_slot, int last_slot);
+      foreach (plan_input_from[p][k])
+        if (!(last_slot < plan_input_from[p][k] || first_slot > plan_input_to[p][k]))
+          return 0;
+      return 1;
+    endfunction
+
+    function bit output_free(int o, int first_slot, int last_slot);
+      foreach (plan_output_from[o][k])
+        if (!(last_slot < plan_output_from[o][k] || first_slot > plan_output_to[o][k]))
+          return 0;
+      return 1;
+    endfunction
+
+    // A waiter that must be aged at a visit may not be granted at its
+    // output in the sweep before it
+    function bit not_granted(int i, int o, int first_slot, int last_slot);
+      foreach (plan_grant_slots[i][o][k])
+        if (plan_grant_slots[i][o][k] >= first_slot && plan_grant_slots[i][o][k] <= last_slot)
+          return 0;
+      return 1;
+    endfunction
+
+    function void plan_flush(int i, int o, int at_slot);
+      arrival_t flush;
+      flush.input_port  = i;
+      flush.class_id    = 0;
+      flush.output_port = o;
+      flush.length      = 0;
+      flush.at_slot     = at_slot;
+      flush_plan.push_back(flush);
+    endfunction
+
+    function void plan_grant(int i, int o, int slot);
+      planned_grant_t grant;
+      grant.input_port  = i;
+      grant.output_port = o;
+      grant.slot        = slot;
+      planned_grants.push_back(grant);
+      plan_grant_slots[i][o].push_back(slot);
+      if (slot > plan_end)
+        plan_end = slot;
+    endfunction
+
+    function int visit_from(int o, int first_slot);
+      int visit_slot;
+      visit_slot = models[0].next_visit_slot(o);
+      while (visit_slot < first_slot)
+        visit_slot = visit_slot + SWEEP_SLOTS;
+      return visit_slot;
+    endfunction
+
+    // Inputs free over the given slots, drawn at random, leaving out the
+    // given ones. They come back in cyclic order from a random start.
+    function bit draw_inputs(int count, int first_slot, int last_slot, int excluded [$],
+                             output int chosen [$], input int aged_output = -1,
+                             input int aged_from = 0);
+      int candidates [$];
+      int pivot;
+      chosen.delete();
+      for (int p = 0; p < port_count; p++) begin
+        bit skip;
+        skip = !input_free(p, first_slot, last_slot);
+        if (aged_output >= 0 && !not_granted(p, aged_output, aged_from, last_slot))
+          skip = 1;
+        foreach (excluded[k])
+          if (excluded[k] == p)
+            skip = 1;
+        if (!skip)
+          candidates.push_back(p);
+      end
+      if (candidates.size() < count)
+        return 0;
+      while (chosen.size() < count) begin
+        int k;
+        k = random_range(0, candidates.size() - 1);
+        chosen.push_back(candidates[k]);
+        candidates.delete(k);
+      end
+      chosen.sort();
+      pivot = random_range(0, count - 1);
+      for (int k = 0; k < pivot; k++)
+        chosen.push_back(chosen.pop_front());
+      return 1;
+    endfunction
+
+    function bit all_free(int members [$], int first_slot, int last_slot);
+      foreach (members[k])
+        if (!input_free(members[k], first_slot, last_slot))
+          return 0;
+      return 1;
+    endfunction
+
+    function bit none_granted(int members [$], int o, int first_slot, int last_slot);
+      foreach (members[k])
+        if (!not_granted(members[k], o, first_slot, last_slot))
+          return 0;
+      return 1;
+    endfunction
+
+    function int distance_after(int first, int other);
+      return (other - first - 1 + PORTS) % PORTS;
+    endfunction
+
+    // Inputs in cyclic order from just after the given one
+    function void order_after(int first, ref int members [$]);
+      members.sort() with ((item - first - 1 + PORTS) % PORTS);
+    endfunction
+
+    function void reserve(int members [$], int o, int first_slot, int last_slot);
+      foreach (members[k]) begin
+        plan_input_from[members[k]].push_back(first_slot);
+        plan_input_to[members[k]].push_back(last_slot);
+      end
+      plan_output_from[o].push_back(first_slot);
+      plan_output_to[o].push_back(last_slot);
+      plan_count = plan_count + 1;
+    endfunction
+
+    // Wait for the planned grants, checking each in its slot
+    task run_plan();
+      int waited;
+      waited = 0;
+      while (current_slot() <= plan_end + 1) begin
+        @(negedge clk);
+        wait_phase(8);
+        for (int k = planned_grants.size() - 1; k >= 0; k--)
+          if (planned_grants[k].slot == current_slot()) begin
+            int i;
+            int o;
+            i = planned_grants[k].input_port;
+            o = planned_grants[k].output_port;
+            if (last_grant_slot[i][0][o] != current_slot())
+              fail($sformatf("planned grant of output %0d to input %0d in slot %0d did not happen",
+                             o, i, current_slot()));
+            planned_grants.delete(k);
+          end
+        waited = waited + 1;
+        if (waited > 20000)
+          fail("planned contests did not finish");
+      end
+      if (planned_grants.size() != 0)
+        fail("planned grants left unchecked");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Held subject and aged waiters, age limit 1
+    // --------------------------------------------------------------------------
+
+    // In cyclic order subject, holder, late, first waiter, second waiter,
+    // late. The subject holds o across visit V1 and is refused at V1+1, so
+    // only its re-grants mark it granted. The holder keeps o until visit V2.
+    // After V2 only the waiters are aged, and each waiter's second packet is
+    // no longer aged. An aged subject, a waiter left unaged or an aged bit
+    // not cleared all change the order of the grants after V2.
+    function void plan_held(int o, int subject);
+      int excluded [$];
+      int members  [$];
+      int v1;
+      int v2;
+      excluded.push_back(subject);
+      v1 = visit_from(o, plan_begin + 2);
+      while (!(output_free(o, v1 - 2, v1 + SWEEP_SLOTS + 7) &&
+               input_free(subject, v1 - 2, v1 + SWEEP_SLOTS + 7) &&
+               draw_inputs(5, v1 - 2, v1 + SWEEP_SLOTS + 7, excluded, members)))
+        v1 = v1 + SWEEP_SLOTS;
+      order_after(subject, members);
+      v2 = v1 + SWEEP_SLOTS;
+
+      arrive(subject,    0, o, 2, v1 - 2);
+      arrive(subject,    0, o, 1, v1 - 1);
+      arrive(members[0], 0, o, SWEEP_SLOTS, v1);
+      arrive(members[2], 0, o, 1, v1);
+      arrive(members[3], 0, o, 1, v1);
+      arrive(members[1], 0, o, 1, v1 + 2);
+      arrive(members[4], 0, o, 1, v1 + 2);
+      arrive(members[2], 0, o, 1, v2 + 1);
+      arrive(members[3], 0, o, 1, v2 + 2);
+
+      plan_grant(subject,    o, v1);
+      plan_grant(members[0], o, v2);
+      plan_grant(members[2], o, v2 + 1);
+      plan_grant(members[3], o, v2 + 2);
+      plan_grant(members[4], o, v2 + 3);
+      plan_grant(subject,    o, v2 + 4);
+      plan_grant(members[1], o, v2 + 5);
+      plan_grant(members[2], o, v2 + 6);
+      plan_grant(members[3], o, v2 + 7);
+
+      members.push_back(subject);
+      reserve(members, o, v1 - 2, v2 + 7);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Aged inputs one at a time, age limit 1
+    // --------------------------------------------------------------------------
+
+    // The eight inputs of one tile are refused at o just before visit V and
+    // withdraw, then ask again one at a time after it. Each is then the only
+    // aged requester, below the pointer when they come in descending order
+    // and at or above it when ascending.
+    function void plan_aged_singles(int o, int tile, bit ascending);
+      int waiters  [$];
+      int excluded [$];
+      int members  [$];
+      int v;
+      int contest;
+      for (int m = 0; m < 8; m++)
+        waiters.push_back(8 * tile + m);
+      excluded = waiters;
+      v = visit_from(o, plan_begin + 4);
+      while (!(output_free(o, v - 4, v + 9) && all_free(waiters, v - 4, v + 9) &&
+               none_granted(waiters, o, v - SWEEP_SLOTS, v) &&
+               draw_inputs(2, v - 4, v + 9, excluded, members)))
+        v = v + SWEEP_SLOTS;
+      contest = v - 2;
+
+      // members[0] sets the pointer, so members[1] wins the contest. The
+      // waiters lie together, so one of the two orders always serves.
+      foreach (waiters[k])
+        if (distance_after(members[0], waiters[k]) < distance_after(members[0], members[1])) begin
+          members.reverse();
+          break;
+        end
+      excluded = waiters;
+      excluded.push_back(members[0]);
+      excluded.push_back(members[1]);
+      arrive(members[0], 0, o, 1, contest - 2);
+      plan_grant(members[0], o, contest - 1);
+      arrive(members[1], 0, o, v - contest + 2, contest - 1);
+      plan_grant(members[1], o, v + 1);
+      foreach (waiters[k]) begin
+        arrive(waiters[k], 0, o, 1, contest - 1);
+        plan_flush(waiters[k], o, contest + 1);
+      end
+      if (ascending)
+        waiters.sort();
+      else
+        waiters.rsort();
+      foreach (waiters[k]) begin
+        arrive(waiters[k], 0, o, 1, v + 1 + k);
+        plan_grant(waiters[k], o, v + 2 + k);
+      end
+      reserve(excluded, o, contest - 2, v + 9);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Requests of the previous slot in a visit of another output
+    // --------------------------------------------------------------------------
+
+    // In cyclic order pointer, winner, holder, late, loser. The loser is
+    // refused at o in slot X and again in X+1, the visit slot Y of another
+    // output of the same tile, while o is free in X+1 and the request
+    // register still holds the requests of X. The holder keeps o past its
+    // visit V, and the aged loser must then win over the late input. For the
+    // first output of a tile, Y is the visit of the second one a sweep
+    // before V.
+    function void plan_stale(int o);
+      int none    [$];
+      int members [$];
+      int local_port;
+      int v;
+      int y;
+      local_port = o % 8;
+      v = visit_from(o, plan_begin + 3 + ((local_port != 0) ? local_port : SWEEP_SLOTS - 1));
+      forever begin
+        y = (local_port != 0) ? v - local_port : v - (SWEEP_SLOTS - 1);
+        if (output_free(o, y - 3, v + 3) &&
+            draw_inputs(5, y - 3, v + 3, none, members, o, v - SWEEP_SLOTS))
+          break;
+        v = v + SWEEP_SLOTS;
+      end
+
+      arrive(members[0], 0, o, 1, y - 3);
+      plan_grant(members[0], o, y - 2);
+      arrive(members[1], 0, o, 1, y - 2);
+      arrive(members[4], 0, o, 1, y - 2);
+      plan_grant(members[1], o, y - 1);
+      arrive(members[2], 0, o, v - y + 2, y - 1);
+      plan_grant(members[2], o, v + 1);
+      arrive(members[3], 0, o, 1, y + 1);
+      plan_grant(members[4], o, v + 2);
+      plan_grant(members[3], o, v + 3);
+      reserve(members, o, y - 3, v + 3);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Waiters refused in two sweeps, age limit 2
+    // --------------------------------------------------------------------------
+
+    // In cyclic order pointer, first holder, second holder, late, waiters.
+    // The waiters are refused once before visit V1 and once between V1 and
+    // V2, so they are aged only after V2, where they win over the late input.
+    function void plan_two_sweeps(int o);
+      int none    [$];
+      int members [$];
+      int v1;
+      int v2;
+      v1 = visit_from(o, plan_begin + 4);
+      while (!(output_free(o, v1 - 4, v1 + SWEEP_SLOTS + 4) &&
+               draw_inputs(6, v1 - 4, v1 + SWEEP_SLOTS + 4, none, members, o, v1 - SWEEP_SLOTS)))
+        v1 = v1 + SWEEP_SLOTS;
+      v2 = v1 + SWEEP_SLOTS;
+
+      arrive(members[0], 0, o, 1, v1 - 4);
+      plan_grant(members[0], o, v1 - 3);
+      arrive(members[1], 0, o, 5, v1 - 3);
+      arrive(members[4], 0, o, 1, v1 - 3);
+      arrive(members[5], 0, o, 1, v1 - 3);
+      plan_grant(members[1], o, v1 + 2);
+      arrive(members[2], 0, o, SWEEP_SLOTS - 1, v1 + 1);
+      plan_grant(members[2], o, v2 + 1);
+      arrive(members[3], 0, o, 1, v1 + 5);
+      plan_grant(members[4], o, v2 + 2);
+      plan_grant(members[5], o, v2 + 3);
+      plan_grant(members[3], o, v2 + 4);
+      reserve(members, o, v1 - 4, v2 + 4);
+    endfunction
+
+    // Wait until the sweep has left its clearing pass and runs
+    task sweep_running();
+      void'(add_packet(63, 0, 63, 1));
+      wait_slots(3);
+      while (models[0].clear_rows_left != 0)
+        wait_slots(1);
+    endtask
+
+    task run_planned_contests();
+      // Held subjects and aged inputs, limit 1
+      axi_write(ADDR_AGE_LIMIT, 1);
+      set_link(1, 1, 1, 1);
+      sweep_running();
+      plan_start();
+      for (int tile = 0; tile < 8; tile++)
+        for (int local_port = 0; local_port < 8; local_port++) begin
+          plan_aged_singles(8 * tile + local_port, (tile + local_port + 1) % 8, 0);
+          plan_aged_singles(8 * ((tile + 4) % 8) + local_port, (tile + local_port + 1) % 8, 1);
+        end
+      for (int o = 0; o < port_count; o++)
+        plan_stale(o);
+
+      // Subjects of output o are o + 7 + 16k, so every input is the subject
+      // of four outputs, one in every other tile
+      for (int k = 0; k < 4; k++)
+        for (int o = 0; o < port_count; o++)
+          plan_held(o, (o + 7 + 16 * k) % PORTS);
+      $display("  %0d planned contests up to slot %0d", plan_count, plan_end);
+      run_plan();
+      drain();
+
+      // Waiters over two sweeps, limit 2, from ages of zero
+      axi_write(ADDR_AGE_LIMIT, 2);
+      wait_slots(2 * SWEEP_SLOTS + 4);
+      sweep_running();
+      plan_start();
+      for (int o = 0; o < port_count; o++)
+        plan_two_sweeps(o);
+      $display("  %0d planned contests up to slot %0d", plan_count, plan_end);
+      run_plan();
+      drain();
     endtask
 
     // ==========================================================================
@@ -2152,6 +2663,8 @@ module sched_tb;
       value = '0;
       while (!(busy_seen && value[1] && !value[0])) begin
         axi_read(ADDR_BIST_STATUS, value);
+        if (value[0] && value[1])
+          fail("BIST_STATUS shows busy and done together");
         if (value[0])
           busy_seen = 1;
         if (cycle_count - start > 20000)
@@ -2255,6 +2768,12 @@ module sched_tb;
       drop_flows_of(newcomer, 0, 0);
       wait_slots(20);
 
+      // Done stays set, also through an AXI reset
+      expect_read(ADDR_BIST_STATUS, 32'd2);
+      pulse_axi_reset(AXI_RESET_CYCLES, 0.2);
+      expect_read(ADDR_BIST_STATUS, 32'd2);
+      axi_write(ADDR_AGE_LIMIT, 3);
+
       // A start while the test runs is ignored
       run_sram_test(1, second_cycles);
       if (second_cycles > first_cycles + 60 || second_cycles < first_cycles - 60)
@@ -2265,6 +2784,12 @@ module sched_tb;
       // Long packets are flushed rather than sent out
       drain(400, 1);
       check_counters();
+
+      // A core reset clears done
+      expect_read(ADDR_BIST_STATUS, 32'd2);
+      pulse_core_reset(CORE_RESET_CYCLES, 0.3);
+      wait_running();
+      expect_read(ADDR_BIST_STATUS, 32'd0);
     endtask
 
     // ========================================================================
@@ -2358,6 +2883,8 @@ module sched_tb;
     next_id              = 0;
     write_state          = 0;
     read_state           = 0;
+    last_bvalid          = 0;
+    last_rvalid          = 0;
     bist_forking         = 0;
     bist_active          = 0;
     bist_done_slot       = -1;
@@ -2380,8 +2907,10 @@ module sched_tb;
     random_long_permille = 0;
     random_long_max      = 2;
     for (int i = 0; i < port_count; i++) begin
-      run_input[i] = -1;
-      run_cut[i]   = 0;
+      run_input[i]   = -1;
+      run_cut[i]     = 0;
+      shown_input[i] = '0;
+      shown_class[i] = '0;
       in_flight[i]    = 0;
       injected[i]     = 0;
       update_count[i] = 0;
