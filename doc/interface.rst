@@ -179,9 +179,11 @@ A clear of a held VOQ                                    the pair is released
 
 A grant is indexed by output port. For one cycle in every slot in which
 output o is matched, held pairs included, ``grant_valid[o]`` is high,
-``grant_input`` names the input and ``grant_class`` the class. While
-``grant_valid[o]`` is low, the output's ``grant_input`` and ``grant_class``
-keep the values of its last grant, and they are zero after a core reset. The input then
+``grant_input`` names the input and ``grant_class`` the class. The east
+registers load every output's fields from each grant beat, so in a cycle in
+which any output shows a grant, the outputs without one show zero in
+``grant_input`` and ``grant_class``. In every other cycle the fields keep
+their values, and they are zero after a core reset. The input then
 sends the head cell of VOQ (o, class) in the cell time that the grant
 belongs to. Successive slots' grants are 10 cycles apart.
 
@@ -207,9 +209,9 @@ Reset          Minimum length          What a reset of this domain alone does
                                        reset value of the age limit.
 =============  ======================  ===========================================
 
-``status_ready`` rises 7 ``clk`` cycles after the first ``clk`` edge at
-which ``rst_n`` is seen high, so never earlier, and the first cycle in which
-it is high is phase t0 of slot 0. The
+Counting the cycle that follows the first ``clk`` edge at which ``rst_n``
+is seen high as cycle 1, ``status_ready`` is low in cycles 1 to 6 and first
+high in cycle 7, which is phase t0 of slot 0. The
 first grants can appear 9 cycles after the first update is accepted.
 
 ``awready`` and ``arready`` are driven from the AXI domain, which samples the
