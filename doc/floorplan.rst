@@ -13,37 +13,38 @@ Floorplan
 The top level is a rectangle of about 2:1. The eight tiles stand in two rows
 of four, with their pin edges facing a central spine that runs from west to
 east. The spine carries the broadcast bus, the status wires and the age bus,
-and holds the column registers, the two SRAMs and the sweep logic. The end
+and holds the column registers, the SRAMs and the sweep logic. The end
 regions beside the tile array hold the port registers: status and AXI at the
 west end, grants at the east end.
 
 All sizes follow from the tile's abstract, which the floorplan scripts read
-from its LEF. The table below gives them for the present tile of
-106.65 x 106.65 um. Every coordinate is in um from the die's lower left
-corner.
+from its LEF, and from the number of SRAMs, which they count. The table
+below gives them for the present tile of 89.856 x 89.856 um. Every
+coordinate is in um from the die's lower left corner.
 
 ==========================  ==================  ==========================================
 Item                        Value               Basis
 ==========================  ==================  ==========================================
-Tile                        106.65 x 106.65     tile's abstract, square
+Tile                        89.856 x 89.856     tile's abstract, square
 Margin, die to core         2.16                8 rows, on every edge
 Spine height                64.80               horizontal routing demand, section 2
-Column pitch                116.64              tile plus the widest channel on the
+Column pitch                99.792              tile plus the widest channel on the
                                                 0.432 um tile grid
-Channel between columns     9.99                limit 10
-Die height                  282.96              margins, two tiles and the spine, on the
+Channel between columns     9.936               limit 10
+Die height                  250.56              margins, two tiles and the spine, on the
                                                 2.16 um grid
-Die width                   570.24              twice the height, widened to 2.015:1 so
-                                                that the bump columns fit, section 7
-West end, east end          57.02, 56.65        halves of the die width less the tile
+Die width                   498.96              the width nearest to twice the height
+                                                at which the bump columns fit (1.99:1),
+                                                section 7
+West end, east end          54.864, 54.864      halves of the die width less the tile
                                                 array
 ==========================  ==================  ==========================================
 
-The ends are equal to within the tile grid, so the channel between columns 1
-and 2 lies on the die's centre line. Both clocks enter there from the south
-edge. From the centre the tree reaches the east grant registers over about
-260 um, against about 540 um from the west edge, and those registers drive
-the outputs with the tightest budget (475 ps).
+The ends are equal, so the channel between columns 1 and 2 lies on the die's
+centre line. Both clocks enter there from the south edge. From the centre the
+tree reaches the east grant registers over about 230 um, against about
+480 um from the west edge, and those registers drive the outputs with the
+tightest budget (475 ps).
 
 2 Spine height
 ==============
@@ -64,18 +65,22 @@ Wires                    Count    Route
 =======================  =======  ===========================================
 Spine bus                640      64 lanes of 10 bits, from the column
                                   registers to every tile
-Status                   704      west status registers to the tiles' status
+Status                   704      status registers to the tiles' status
                                   inputs, 88 a tile
 Age bus                  73       sweep under column 3 to every tile
 Total                    1,417
 =======================  =======  ===========================================
 
 1,417 wires at 21.9 tracks a um need 64.8 um, which is the spine's height.
-Under column 3 the demand falls to 889 wires (the bus, the age bus and the 176
-status wires of tiles 3 and 7). There the SRAMs fill 46.8 um of the spine and
-block M1 to M4, so the wires cross them on M6 (731 tracks) and pass above and
-below them on M4 and M6 (656 tracks). The 889 wires take 64% of those tracks,
-within the router's 75%.
+
+Under column 3 the SRAM fills 46.8 um of the spine and blocks M1 to M4, so
+the wires pass it on M6 and above and below it on M2 and M4. Buffering splits
+some nets into parallel branches, and 1,145 nets cross the SRAM's span in the
+placed layout, against 889 wires counted by function. With the stock reserve
+of a quarter on every layer that crossing overflowed the global router. No
+pin of the top lies on M6, so the router keeps only a tenth of M6 and a fifth
+of M4 in reserve, and the column 3 register stands east of the sweep logic
+rather than in the strip above the SRAM (section 8).
 
 3 Tiles
 =======
@@ -91,40 +96,44 @@ The placed tiles are listed below.
 =========  ========  ======  ========  ==========================================
 Tile       x         y       Orient    Pin edge
 =========  ========  ======  ========  ==========================================
-0, 4       57.024    173.61  R0, MX    y 173.61 and 108.81, the spine's top and
+0, 4       54.864    156.87  R0, MX    y 156.87 and 92.016, the spine's top and
                      2.16                bottom
-1, 5       173.664   173.61  R0, MX
+1, 5       154.656   156.87  R0, MX
                      2.16
-2, 6       290.304   173.61  R0, MX
+2, 6       254.448   156.87  R0, MX
                      2.16
-3, 7       406.944   173.61  R0, MX
+3, 7       354.240   156.87  R0, MX
                      2.16
 =========  ========  ======  ========  ==========================================
 
-The spine spans y 108.81 to 173.61 over the array, x 57.02 to 513.59. Its axis
-is at y 141.21.
+The spine spans y 92.016 to 156.87 over the array, x 54.864 to 444.096. Its
+axis is at y 124.44.
 
 4 SRAMs
 =======
 
-Both SRAMs (fakeram7_64x256, 33.25 x 46.8 um) lie side by side on the spine's
-axis under column 3, where the fewest wires cross the spine. Their pins are
-all on the macro's left edge, on M4. The west SRAM (class 0) is mirrored about
-the y axis (MY), so the two pin edges face each other across the sweep logic.
-The SRAMs sit on the M4 pitch in y, which keeps their pins on track.
+There is one SRAM (fakeram7_64x256, 33.25 x 46.8 um) for each class. Its pins
+are all on the macro's left edge, on M4. The SRAMs lie on the spine's axis in
+pairs, the first pair under column 3, where the fewest wires cross the
+spine, and a third under column 2. The first SRAM of a pair is mirrored
+about the y axis (MY) and stands west of the column's centre line, the second
+is not mirrored (R0) and stands east of it, so the two pin edges face each
+other across 15 um of sweep logic. A lone SRAM takes the west place, with
+its pins facing east to the sweep logic. The SRAMs sit on the M4 pitch in y,
+which keeps their pins on track.
 
-The placed SRAMs are listed below.
+At ``CLASSES = 1`` the design has one SRAM. It is listed below.
 
 =========  =========  ========  =======  ===========================
 SRAM       x          y         Orient   Pin edge
 =========  =========  ========  =======  ===========================
-Class 0    419.526    117.792   MY       east, x 452.776
-Class 1    467.748    117.792   R0       west, x 467.748
+Class 0    358.398    101.040   MY       east, x 391.648
 =========  =========  ========  =======  ===========================
 
-The gap between the pin edges is 14.97 um. The pair spans x 419.53 to 501.00,
-inside column 3 (406.94 to 513.59), and its centre lies 0.02 um below the
-spine's axis.
+The pin edge stands 7.52 um west of column 3's centre line (399.168), and
+the macro's centre lies on the spine's axis. At ``CLASSES = 2`` the class 1
+SRAM stands at x 406.674, R0, with its pin edge 7.51 um east of the centre
+line, and the pair spans x 358.40 to 439.92, inside column 3.
 
 5 Keep-outs and rows
 ====================
@@ -138,18 +147,24 @@ The keep-outs are listed below.
 =========================  ==========================================  =======
 Keep-out                   Extent                                      Size
 =========================  ==========================================  =======
-Channel                    between the tiles of a row, full tile       9.99
+Channel                    between the tiles of a row, full tile       9.936
                            height
 Edge strip                 between each tile and the north or south
                            die edge
 Pin edge                   along each tile's pin edge                  2.16
+Tile side                  beside the west side of column 0 and the    1.08
+                           east side of column 3
 SRAM                       around each SRAM                            2.16
 SRAM pin edge              along each SRAM's pin edge                  1.08
 =========================  ==========================================  =======
 
+The tile side keep-out is needed because the tile's abstract obstructs M1 and
+M2 to its edge, and the rails of a row that abuts it short to that
+obstruction (2,664 router violations when the rows ended on the tiles).
+
 Rows therefore remain only in the spine and the two end regions. Each row
 piece gets an end cap, which is a tap cell, at both ends, and taps every
-25 um, so short pieces such as those between the SRAMs stay within the tap
+25 um, so short pieces such as those beside the SRAM stay within the tap
 distance. Pieces under 2.16 um are dropped.
 
 6 Pins
@@ -167,24 +182,33 @@ The pin edges are listed below.
 =====  ===============================================  =====  ===================================
 Edge   Ports                                            Layer  Place
 =====  ===============================================  =====  ===================================
-West   ``status_*`` of ports 0 to 31                    M4     y 278.96 down to 174.61
-West   ``rst_n``, ``axi_rst_n``, ``status_ready``,      M4     y 171.61 down to 110.81, the spine
+West   ``status_*`` of ports 0 to 31                    M4     y 246.56 down to 157.87
+West   ``rst_n``, ``axi_rst_n``, ``status_ready``,      M4     y 154.87 down to 94.02, the spine
        ``s_axi_*``
-West   ``status_*`` of ports 63 down to 32              M4     y 107.81 down to 4.00
+West   ``status_*`` of ports 63 down to 32              M4     y 91.02 down to 4.00
 East   ``grant_*`` of ports 0 to 31, 63 down to 32      M4     as the west edge's status pins
-North  ``scan_in``, ``scan_out`` 20k to 20k+19,         M7     over column k, 40 um wide
-       tile k = 0 to 3
-North  top chains 160 to 169                            M7     die centre, 7.7 um wide
-South  chains of tile k = 4 to 7                        M7     under column k-4
-South  ``clk``, ``axi_clk``                             M7     x 284.62 and 285.65, on the die's
-                                                               centre
-South  ``scan_en``, ``test_mode``, top chains 170       M7     beside the clocks
-       to 179
+North  ``scan_in``, ``scan_out`` 20k to 20k+19,         M7     over column k, each above the
+       tile k = 0 to 3                                         tile's own pin
+South  chains of tile k = 4 to 7                        M7     under column k-4, each below the
+                                                               tile's own pin
+North  top chains 160 to 169                            M7     x 4.0 to 50.9, over the west end
+South  top chains 170 to 179, ``test_mode``             M7     x 4.0 to 50.9, under the west end
+South  ``clk``, ``axi_clk``, ``scan_en``                M7     x 248.98, 249.99 and 248.21, on
+                                                               the die's centre
 =====  ===============================================  =====  ===================================
 
-The tile chains run over their tile on M7 to the tile's pins on the spine
-edge. The clocks run up the channel between columns 1 and 2 to the spine's
-axis, where the tree starts.
+Over a tile only M7 is open, so a wire from a tile's scan pin to its port can
+make no turn there. Each tile chain's port therefore stands at the free M7
+track nearest to the x of the tile's own pin, and the router and the repairs
+keep those nets on M6 and M7. Pins on M7 keep 0.1 um clear of the M7 straps.
+
+The top's own chains start and end over the west end, where most of the
+top's 4,288 scan flops stand. The stitcher begins each chain at the free flop
+of its clock domain nearest to its ``scan_in`` port and ends it at the one
+nearest to its ``scan_out`` port, because those two paths have only the
+port's budget in the functional mode (half the period), while every hop
+inside a chain has the whole period. The clocks run up the channel between
+columns 1 and 2 to the spine's axis, where the tree starts.
 
 7 Power grid and bumps
 ======================
@@ -194,19 +218,20 @@ pitch, centred on the die. An even number of columns puts the die's centre
 between two columns, and the columns alternate VDD and VSS from west to east.
 Each rail needs a column within 75 um of both ends of the die, so the
 outermost column must stand 10 to 25 um from the edge, with its bump inside
-the die. A die of exactly 2:1 (565.92 um) would leave the outermost column
-7.96 um from the edge, so the width is raised to 570.24 um.
+the die. A die of exactly 2:1 (501.12 um) would leave the outermost column
+25.56 um from the edge and the other rail 75.56 um from it, so the width is
+the nearest one on the 2.16 um grid that fits, 498.96 um.
 
 The bump array is given below.
 
 =======  ==============================================  ==========================
 Item     Positions                                       Rail
 =======  ==============================================  ==========================
-Columns  x 10.12 + 50 n, n = 0 to 11                     VDD for even n, VSS for
+Columns  x 24.48 + 50 n, n = 0 to 9                      VDD for even n, VSS for
                                                          odd n
-Rows     y 41.48, 91.48, 141.48, 191.48, 241.48          both
-Ends     VDD at 10.12 and 510.12, VSS at 60.12 and       each rail within 60.12 of
-         560.12                                          both edges
+Rows     y 25.28, 75.28, 125.28, 175.28, 225.28          both
+Ends     VDD at 24.48 and 424.48, VSS at 74.48 and       each rail within 74.48 of
+         474.48                                          both edges
 =======  ==============================================  ==========================
 
 The grid's straps are listed below. Every layer pairs VDD and VSS half a
@@ -230,10 +255,11 @@ M7 straps cross them. The SRAMs' supply pins are M4 bars across the macro,
 under the top's M5 straps. Vias between M6 and M7 are cut at a 78 nm pitch and
 those between M8 and M9 at 114 nm, because the default arrays break the cut
 spacing of V6 (45 nm) and V8 (57 nm). The M9 straps stay within 5.3 um of
-their column's centre, so that those of the outermost columns, 10.12 um from
-the die's edge, lie inside the core. Sign-off feeds each rail at the points of
-its three M9 straps inside each of its bumps, 90 points a rail, which
-``signoff/sched_top.toml`` lists.
+their column's centre, so that those of the outermost columns lie inside the
+core. Sign-off feeds each rail at the points of its three M9 straps inside
+each of its bumps, 75 points a rail. ``make power-sources-top`` writes them
+into the sign-off configuration from the same derivation as the floorplan,
+and the floorplan check holds them to the layout's straps.
 
 The static drop is limited to 2.0% of the supply at the top and 0.4% inside
 the tile.
@@ -248,35 +274,63 @@ combinational logic, the clock tree and the repair buffers use the rest.
 
 The regions are listed below.
 
-==========  ==============================================  ==================================
-Region      Units                                           Area
-==========  ==============================================  ==================================
-West end    ``u_status_ingress``, ``u_axi_regs``,           west half of the west end, full
-            ``u_grant_counters``, ``u_reset_control``       height
-East end    ``u_grant_egress``                              east half of the east end, full
-                                                            height
-Column k    ``u_spine/u_column_k``, k = 0 to 2              middle third of the spine under
-                                                            column k
-Column 3    ``u_spine/u_column_3``                          spine under column 3, above the
-                                                            SRAMs
-Sweep       ``class_sweep[c]/u_age_sweep``,                 north half of the gap between the
-            ``u_sweep_control``, ``u_sram_bist``            SRAMs' pin edges
-==========  ==============================================  ==================================
+============  ==============================================  ==================================
+Region        Units                                           Area
+============  ==============================================  ==================================
+Status north  status registers and clock gates of ports 16    north third of the spine under
+              to 31 (tiles 2 and 3)                           column 0
+Status south  status registers and clock gates of ports 48    south third of the spine under
+              to 63 (tiles 6 and 7)                           column 0
+West end      the other status ports, ``u_axi_regs``,         west half of the west end, full
+              ``u_grant_counters``, ``u_reset_control``       height
+East end      ``u_grant_egress``                              east half of the east end, full
+                                                              height
+Column k      ``u_spine/u_column_k``                          middle third of the spine under
+                                                              column k; under a lone SRAM east
+                                                              of the sweep logic, under a pair
+                                                              in the strip above them
+Sweep         ``class_sweep[c]/u_age_sweep`` of a pair,       north half of the 15 um beside the
+              with ``u_sweep_control`` and ``u_sram_bist``    pair's pin edges
+              at the first pair
+============  ==============================================  ==================================
 
-The counters stand at the west end with the AXI block that reads them, since
-they take only the 64 grant valid bits from the spine.
+The status wires to columns 2 and 3 are the top's longest (about 400 um
+from the west edge). From registers at the west end they missed the tiles'
+input budget by 68 ps, so their registers stand under column 0, which
+splits the wire between the port's budget and the tile's. Their clock gates
+take the port's valid bit straight from the pin, so they may stand no
+further east: under column 1 the enable missed its gate by 128 ps behind the
+tree. The counters stand at the west end with the AXI block that reads them,
+since they take only the 64 grant valid bits from the spine.
 
-9 Checks
-========
+9 Clock tree
+============
+
+The tree grows from the clock pins at the die's centre, along the spine's
+axis to the columns and the ends. The tiles' clock pins count with the
+insertion delay of their timing views (170 to 180 ps at SS). The tree's skew
+is held to 40 ps and the slew at register clock pins to 70 ps at SS, since
+the port registers must stay within 30 ps of the mean arrival and the clock
+pins within 60 ps of slew at the typical corner. Without the bound the tree
+builder spent 261 ps of skew on the data paths.
+
+The SRAMs are taken off the clock before the tree is built, because the tree
+builder puts macros on a tree of their own, clocked ahead of the registers
+around them. After the tree each SRAM gets a buffer of its own, fed from the
+net at the nearest clock pin of a flop or clock gate that only buffers and
+inverters separate from the SRAM's clock port, and placed beside that pin.
+
+10 Checks
+=========
 
 ``scripts/check_floorplan.py`` holds a placed or final layout to this
 floorplan. At the top it checks the outline's ratio, the tile array and its
-orientations, the channels, the SRAMs, the keep-outs, every pin's edge, the
-routing layers (signals up to M7, M8 and M9 power only), the bump columns and
-the sign-off power sources, and the top's 20 scan chains. At the tile it checks
-that the die is square, the utilization, that every pin is on the south edge,
-the layers (M1 to M6) and the tile's 20 scan chains. A chain holds at most 400
-flops.
+orientations, the channels, the SRAMs and their orientations by class, the
+keep-outs, every pin's edge, the routing layers (signals up to M7, M8 and M9
+power only), the bump columns and the sign-off power sources, and the top's
+20 scan chains. At the tile it checks that the die is square, the
+utilization, that every pin is on the south edge, the layers (M1 to M6) and
+the tile's 20 scan chains. A chain holds at most 400 flops.
 
 The tile's utilization target is 72% after the clock tree and repair, within
 3 points. A placed tile may lie up to 8 points lower, the most that the tree

@@ -3,19 +3,23 @@
 .. First routed top level
 .. --------------------------------------------------------------------------
 
-####################
-Run 04: routed top
-####################
+########################
+Run 04: first routed top
+########################
 
 1 Run
 =====
 
-The top was taken from its netlist through placement, the clock tree and
-routing with the tile's routed views (``make place-top cts-top route-top
-report-route-top``, 8 threads). Placement read WNS -114.5 ps and TNS -218 ps
-at SS before repair, on long spine and status wires. The tree from the die's
-centre and the repair that follows it brought setup to +12.2 ps
-(``make report-cts-top``).
+Top run T09 took the top from its netlist through placement, the clock tree
+and routing with the tile's routed views (``make route-top gds-top
+report-route-top``, 8 threads), on the floorplan, regions and tree bounds of
+records 05 to 07, with the tile views from before tile run 07, which changed
+the tile's grid. Its placement and tree were not reported apart. Those of T05, the
+same but for the column 3 region and the tile side keep-outs, read +51.7 ps
+placed and +9.8 ps behind the tree (``make report-top report-cts-top``).
+Global route left 21 tracks over the adjusted capacity, all with free
+tracks, and the detailed route ended with no violation. The GDS holds the tile's GDS, and the SRAM, which has no layout in
+the kit, as its abstract.
 
 The routed figures of this run are below.
 
@@ -29,12 +33,19 @@ Cells                        32,834
 Utilization                  57.9%
 ===========================  ==========
 
-2 Not checked
-=============
+2 Sign-off checks
+=================
 
-The run was made with the top's clock scripts as they stood before their
-last committed change, and it was not repeated from the landed commit. A
-later trial with further changes to the SRAM clock hookup read WNS -15.7 ps
-and hold -14.9 ps at SS; those changes did not land. The top has had no
-sign-off run, and its flat timing and power were read on the placed top
-only (``make flat-timing``, ``make power-top``).
+The sign-off command was run on this layout for slack, the electrical limits
+and the clocks (``signoff run signoff/sched_top.toml --only
+slack,electrical,clocks``, 20 minutes). Slack passed at every mode and
+corner (setup +50.2 ps, hold +9.9 ps), and every port register lay within
+25 ps of the mean clock arrival (limit 47.6 ps). Two checks failed::
+
+    fail slew/func/TT: 82.891 ps (at most 60), u_sweep_control.age_mask[18]$_SDFFE_PP0P_/CLK; 26 of 4292 pins over
+    fail slew/func/SS: 13 pins over; worst u_spine.slot_granted$_SDFF_PP0_/SE 0.3875 ns (at most 0.32)
+
+The first came from the SRAM's clock pin (25 fF), which had been joined to
+the leaf of 26 sweep registers. The second came from ``scan_en``, whose net
+the repairs leave alone while case analysis holds it. Record 08 gives the
+fixes.

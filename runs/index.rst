@@ -1,13 +1,13 @@
 .. --------------------------------------------------------------------------
 .. index.rst
-.. Layout runs of the scheduler tile
+.. Layout runs of the scheduler tile and top
 .. --------------------------------------------------------------------------
 
 ####
 Runs
 ####
 
-1 Runs
+1 Tile
 ======
 
 Every run below builds the tile at ``CLASSES = 1`` from its synthesized
@@ -70,6 +70,51 @@ Run 06 was then given to the sign-off command in full (record
 straps every 7.2 um and the spine port's load fix, from ``make route-tile
 report-route-tile``. Its overflow was not read.
 
-The top's runs are recorded apart: run 04 is its first route
-(04_top_route), from ``make route-top report-route-top``: SS WNS +40.7 ps,
-FF hold +11.0 ps, no router violations, 32,834 cells at 57.9%.
+2 Top level
+===========
+
+Every top run below builds the top at ``CLASSES = 1`` from its synthesized
+netlist (19,112 cells, 4,073 um2, tiles as black boxes) with 8 threads, on a
+die of 498.96 x 250.56 um with one SRAM. Setup slack is taken at SS in the
+functional mode, after placement with ideal clocks and after the tree with
+propagated clocks. Hold is taken at SS after the tree and at FF on routed
+layouts. Cells count the top's standard cells, and the utilization in
+parentheses counts them with the taps, the tiles and the SRAM over the core.
+
+The table lists each top run with the last stage that it reached, and the
+figures of the stage at which they were read.
+
+===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
+Run  Stage         Read at    WNS     TNS       Hold   Overflow  DRC    Cells           Record
+                              (ps)    (ps)      (ps)
+===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
+T01  placement     placement  -114.0  -579.5    --     --        --     33,982 (57.8%)  05_top_placement
+T02  placement     placement  -108.0  -1,038.4  --     --        --     36,972 (58.3%)  05_top_placement
+T03  placement     placement  -20.0   -39.7     --     --        --     35,830 (58.0%)  05_top_placement
+T04  clock tree    tree       -127.6  -2,553.8  +8.7   --        --     37,188 (58.2%)  06_top_clock_tree
+T05  clock tree    placement  +51.7   0         --     --        --     31,684 (57.7%)  05_top_placement
+                   tree       +9.8    0         +22.5                   32,869 (57.8%)  06_top_clock_tree
+T06  global route  --         --      --        --     67,108    --     --              07_top_global_route
+T07  global route  --         --      --        --     569       --     --              07_top_global_route
+T08  routed        --         --      --        --     37        2,664  --              07_top_global_route
+T09  GDS           routed     +40.7   0         +11.0  21        0      32,834 (57.9%)  04_top_route
+T10  GDS           routed     +44.0   0         +11.3  --        0      36,328 (58.2%)  08_top_signoff_fixes
+T11  GDS           routed     -24.2   -166.7    +1.2   --        0      35,135 (58.2%)  08_top_signoff_fixes
+T12  GDS           routed     -61.0   -3,176.7  -0.3   --        0      40,494 (58.5%)  08_top_signoff_fixes
+T13  GDS           routed     -15.7   -34.9     +3.5   66        0      34,602 (58.1%)  08_top_signoff_fixes
+T14  GDS           routed     -5.0    -5.0      +10.8  --        0      34,690 (58.1%)  08_top_signoff_fixes
+T15  GDS           routed     +21.6   0         -2.9   37        0      33,022 (58.0%)  08_top_signoff_fixes
+T16  GDS           routed     +21.6   0         +3.1   37        0      33,682 (58.1%)  08_top_signoff_fixes
+T17  GDS           routed     +25.7   0         +3.3   26        0      33,728 (58.1%)  08_top_signoff_fixes
+T18  GDS           placement  +36.8   0         --     --        --     30,897 (57.7%)  08_top_signoff_fixes
+                   tree       +3.6    0         +25.0                   33,153 (58.0%)
+                   routed     +9.1    0         +15.4  13        0      36,235 (58.3%)
+===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
+
+The figures come from these commands: placement from ``make report-top``,
+the tree from ``make report-cts-top``, routed layouts from ``make
+report-route-top`` (``sched_top_routed_slow.rpt`` and
+``sched_top_routed_fast.rpt``), the overflow after the repairs at global
+route from ``make grt-top`` (``5_1_grt.log``) and the router's violations
+from ``make route-top`` (``5_route_drc.rpt``). A dash marks a
+figure that was not read. T06 failed at global route (GRT-0232).

@@ -9,42 +9,43 @@ set block [ord::get_db_block]
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own, a copy of the leaf buffer that drives
-# the nearest scan flop with no clock gate between it and the clock port, on
-# the same input. The SRAM is then clocked with the free-running registers beside it,
-# and its pin adds no load to their leaf, whose slew would rise over the
-# clock pin limit.
-# A clock net is free running when only buffers lie between it and a port
-proc free_running {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
+# Each SRAM gets a clock buffer of its own, fed from the tree's net at the
+# nearest clock pin (of a flop or a clock gate) that only buffers and
+# inverters separate from the SRAM's clock port. The flops are clocked on
+# the rising edge, so that net carries the clock true. Near an SRAM that pin is mostly a clock gate of
+# the sweep, whose registers then share the SRAM's latency. The new buffer
+# stands beside that pin, so the net gains no wire, and its own size is that
+# of the net's driver.
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
     return 0
   }
-  return [free_running [[[$driver getInst] findITerm A] getNet]]
+  return [reaches_port [[[$driver getInst] findITerm A] getNet] $port]
 }
 
-proc tree_leaf_near {x y} {
+proc clock_pin_near {x y port} {
   set best  "NULL"
   set reach 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match ICG* $master]} {
       continue
     }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![free_running $net]} {
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || ![reaches_port $net $port]} {
       continue
     }
     set box [$inst getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
     if {$best eq "NULL" || $distance < $reach} {
-      set best  [$driver getInst]
+      set best  $pin
       set reach $distance
     }
   }
@@ -56,23 +57,25 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] != "fakeram7_64x256"} {
     continue
   }
+  set port [[odb::dbStringProperty_find $inst clock_port] getValue]
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set leaf [tree_leaf_near $x $y]
-  if {$leaf eq "NULL"} {
-    utl::error FLW 933 "No leaf of the clock tree near SRAM [$inst getName]."
+  set near [clock_pin_near [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $port]
+  if {$near eq "NULL"} {
+    utl::error FLW 933 "No clock pin on the tree of $port near SRAM [$inst getName]."
   }
-  set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$index"]
+  set source [$near getNet]
+  set driver [[$source getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [$driver getMaster] "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[[$near getInst] getLocation]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 934 "SRAM [$inst getName] clocked by a copy of [$leaf getName]."
+  utl::info FLW 934 "SRAM [$inst getName] clocked from [$source getName], beside [[$near getInst] getName]."
   incr index
 }
 

@@ -61,7 +61,6 @@ export SCAN_EXCLUDE        = *u_core_sync* *u_axi_sync*
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/regions.tcl
-export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW)/repair_rules.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS         = 20
 export SCAN_CHAIN_LIMIT    = 400
@@ -85,11 +84,6 @@ export PLACE_SETUP_MARGIN  = 0
 export PRE_CTS_TCL         = $(TOP_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL        = $(TOP_FLOW)/clock_finish.tcl
 
-# The tree builder spends skew on the data paths unless it is bounded. The
-# port registers must stay within 30 ps of the mean arrival, so the skew of
-# the whole tree is held to 40 ps.
-export CTS_ARGS            = -max_skew 40
-
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree is built and timing is repaired after that
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -103,10 +97,20 @@ export HOLD_SLACK_MARGIN   = 10
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_scan_enable.tcl
 
 # The merge takes the tile's GDS. The SRAM has no layout in the kit, only its
 # abstract.
 export GDS_ALLOW_EMPTY     = fakeram7_64x256
+
+# ----------------------------------------------------------------------------
+# Settings of the router alone
+# ----------------------------------------------------------------------------
+
+# The repair aims before placement, the tree's bounds and the repair of the
+# extracted routes use the router's own commands and options, which stand
+# apart.
+include $(PROJECT_ROOT)/tools/top_layout.mk
 
 # ----------------------------------------------------------------------------
 # Final report

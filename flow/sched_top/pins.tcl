@@ -239,7 +239,6 @@ proc master_pin_x {master name} {
 }
 
 set tiles [tiles_by_index]
-set over_tiles {}
 for {set index 0} {$index < 8} {incr index} {
   lassign [inst_box [lindex $tiles $index]] tile_x
   set edge [expr {$index < 4 ? "north" : "south"}]
@@ -248,14 +247,9 @@ for {set index 0} {$index < 8} {incr index} {
       set port "scan_${direction}\[[expr {20 * $index + $chain}]\]"
       set x [nearest_free_m7 [expr {$tile_x + [master_pin_x $tile_master "scan_${direction}\[$chain\]"]}]]
       place_along [list $port] $edge M7 $x $x
-      lappend over_tiles $port
     }
   }
 }
-
-# The router and the repairs keep these nets on M6 and M7, and the estimates
-# price them so. Buffers on them pass the rule on.
-set_net_routing -layers M6-M7 [get_nets -of_objects [get_ports $over_tiles]]
 
 # The clocks enter at the centre of the south edge and run up the channel
 # between columns 1 and 2, so that the tree starts at the die's centre.
