@@ -76,12 +76,11 @@ S2    A VOQ that runs empty in mid-packet     high      The link layer reports a
       releases its pair, so packets                     when its head packet is complete,
       interleave at the output                          and clears it in mid-packet only
                                                         to flush it
-S3    A tile that skips a grant or hold beat  medium    Every tile takes each grant beat    ``packets`` (input 8 and
-      arbitrates with an old busy map                   while any grant exists or its copy  outputs 0 and 1)
-                                                        is valid, and loads zeros when the
-                                                        beat is empty; busy is read from
-                                                        the hold beat only behind a valid
-                                                        copy
+S3    A tile that skips a grant or hold beat  medium    Every tile takes each source        ``packets`` (input 8 and
+      arbitrates with an old busy map                   tile's grant lanes when that tile   outputs 0 and 1)
+                                                        granted, and zeros in the next
+                                                        slot; busy is read from the hold
+                                                        beat only behind a valid copy
 S4    The sweep's age does not measure        medium    The tile keeps refused and granted  ``ageing``
       waiting, so visits that see no                    bits per output since the last
       request reset ages and fairly served              visit and sends the refusal mask;
@@ -90,4 +89,24 @@ S5    The reset register after the            medium    Two registers follow eac
       synchronizer can go metastable on the             synchronizer; the minimum reset
       asynchronous assertion and split the              lengths count the extra stage
       AXI handshake
+====  ======================================  ========  ==================================  ==========================
+
+4 Findings of the layout runs
+=============================
+
+The layout runs found the case below, which the reviews had not. Its power
+figures come from ``make power-top`` on the routed levels (runs/index.rst,
+record 09).
+
+====  ======================================  ========  ==================================  ==========================
+Item  Failing case                            Severity  Fix                                 Covered by
+====  ======================================  ========  ==================================  ==========================
+L1    Partial load takes 39.5% of full-load   high      The grant copy is gated by source   ``make power-top``
+      power and idle 17.1%: idle tiles clock            tile and its hold bits isolated;    (idle 14.2%, partial
+      their whole grant copy every slot, the            the spine columns and the east      37.8%: the partial-load
+      spine columns and east registers clock            registers are gated by tile under   limit is still missed,
+      all lanes for two active tiles, and the           root gates; the status valid bits   see signoff/pending)
+      tiles' clock gates hang on spread leaf            hang on group gates; the tile's
+      buffers that always toggle                        clock gates stand fixed at its
+                                                        clock pin
 ====  ======================================  ========  ==================================  ==========================

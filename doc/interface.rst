@@ -101,7 +101,8 @@ request       input l: bit 8 valid, bits 7:6 class, bits 5:0 requested output.
 grant         output l: bit 8 valid, bits 7:6 class, bits 5:0 granted input.
               Bit 9 of lane 8k is set when any lane of tile k holds a grant.
 hold          input l: bit 0 is set when input l holds its match. Other bits
-              are zero.
+              are zero in ``spine_out``. On ``spine_in`` they keep the grant
+              beat's values, and a tile reads only bit 0 of this beat.
 mask          bits 63:0 of the owning tile's lane group carry the refusal mask
               of the visited output, one bit an input.
 ============  ==================================================================

@@ -197,14 +197,34 @@ a slot is thus seen by the next slot's request arbitration.
 
 Each beat register captures only when its beat can hold something for it.
 A tile's spine input register captures the request beat only with
-``spine_request_hit``. Every tile loads ``copy`` in t6 when ``spine_grant_any`` is high or
-``copy`` holds a valid grant. It takes the grant beat when
-``spine_grant_any`` is high and zeros otherwise, so every tile's busy map
-stays exact, including tiles that no grant addresses, and a skipped grant
-beat never leaves old lanes on the bus to be read. The column
-registers capture the hold beat when the slot's grant beat held any grant.
-``busy`` is zero whenever ``copy`` holds no valid grant, whatever the spine
-carries.
+``spine_request_hit``.
+
+Every tile keeps ``copy`` in eight groups, one for each source tile's eight
+outputs, each behind its own clock gate. In t6 a group takes the grant beat
+when ``spine_grant_any`` is high and bit 9 of the source tile's first lane is
+set, and it takes zeros in the t6 after that. A group whose tile granted
+nothing is not clocked, so a tile whose inputs are idle clocks only the
+groups of the tiles that grant. Every tile's busy map stays exact, including
+tiles that no grant addresses. ``busy`` is zero whenever ``copy`` holds no
+valid grant, whatever the spine carries. The hold bits are gated into the
+busy select only in t9 of a slot in which ``busy`` loads, so the other beats
+on the spine do not toggle its 64 multiplexers.
+
+Each of the top's four column registers serves two tiles, and each tile's
+half captures a beat on its own: when the beat holds anything for that tile,
+and at the next beat after one that did, which loads zeros. The column that
+the owning tile's mask passes through captures it in both halves, and
+captures the next beat too. A half that captures nothing therefore holds
+zeros, and the spine shows the current beat, lane for lane. The one
+exception is the hold beat, which loads bit 0 of each lane only, so bits 9:1
+keep the grant beat through t9 and change once a slot less. The flags are
+read at the tile pins: bit 9 of a tile's lanes in the request beat, bit 9 of
+its first lane in the grant beat, and bit 0 of its lanes in the hold beat.
+
+The east grant registers are gated by groups of eight outputs in the same
+way: a group loads a grant beat that holds a grant for it, and the next
+grant beat after that, so its fields read zero in every grant cycle in which
+it shows no grant.
 
 3 Clocks, resets and modes
 ==========================
@@ -248,9 +268,10 @@ one ``axi_clk`` cycle, which the core domain takes on their rising edge.
 Every gate is an integrated clock gate behind the ``clock_gate`` wrapper,
 with its test enable on ``scan_en``. An enable is registered one cycle ahead
 of the work that it opens, except where a port's valid bit gates its own data
-register. The status valid flops, the phase counters and the reset registers
-stay ungated. The data bits of each status register are gated by their valid
-bit. Each tile's VOQ state is gated per input by that input's update valid or
+register. The phase counters and the reset registers stay ungated. The status
+valid flops hang on one gate for each group of eight ports, which is open
+while any valid bit of the group arrives or is held, and the data bits of each
+status register are gated by their valid bit behind that gate. Each tile's VOQ state is gated per input by that input's update valid or
 its own clear. Beat registers are gated as section 2.2 says.
 
 4.1 Spine output register
@@ -260,9 +281,8 @@ A tile's spine output register always shows the beat of its phase exactly:
 lanes that carry nothing are zero. It is loaded in t0, t4 and t7, and in
 t1 to t3 in the tile that owns a visited output, whenever the new content
 or the present content is non-zero. An idle tile therefore clocks none of
-it. The top's column registers capture the request beat when any hit bit is
-set, a mask while a visit is made, the grant beat when any grant bit is
-set, and the hold beat when the slot's grant beat held a grant.
+it, and the column register of two idle tiles captures no beat (section
+2.2).
 
 5 Tile port budgets
 ===================

@@ -79,16 +79,16 @@ load_ff   = 10
 # ----------------------------------------------------------------------
 
 # Bit 9 of every lane carries the destination-tile hit bits of the request
-# beat and the any-grant bit of the grant beat, which only the top reads;
-# the tile gets those flags on spine_request_hit and spine_grant_any.
+# beat, which only the top reads, since the tile gets them on
+# spine_request_hit. In lane 8k it is also tile k's grant flag, which the
+# tile reads.
 [[allow]]
 what   = "unread_input"
-names  = ["spine_in[9]", "spine_in[19]", "spine_in[29]", "spine_in[39]", "spine_in[49]", "spine_in[59]", "spine_in[69]", "spine_in[79]",
-          "spine_in[89]", "spine_in[99]", "spine_in[109]", "spine_in[119]", "spine_in[129]", "spine_in[139]", "spine_in[149]", "spine_in[159]",
-          "spine_in[169]", "spine_in[179]", "spine_in[189]", "spine_in[199]", "spine_in[209]", "spine_in[219]", "spine_in[229]", "spine_in[239]",
-          "spine_in[249]", "spine_in[259]", "spine_in[269]", "spine_in[279]", "spine_in[289]", "spine_in[299]", "spine_in[309]", "spine_in[319]",
-          "spine_in[329]", "spine_in[339]", "spine_in[349]", "spine_in[359]", "spine_in[369]", "spine_in[379]", "spine_in[389]", "spine_in[399]",
-          "spine_in[409]", "spine_in[419]", "spine_in[429]", "spine_in[439]", "spine_in[449]", "spine_in[459]", "spine_in[469]", "spine_in[479]",
-          "spine_in[489]", "spine_in[499]", "spine_in[509]", "spine_in[519]", "spine_in[529]", "spine_in[539]", "spine_in[549]", "spine_in[559]",
-          "spine_in[569]", "spine_in[579]", "spine_in[589]", "spine_in[599]", "spine_in[609]", "spine_in[619]", "spine_in[629]", "spine_in[639]"]
-reason = "bit 9 of each spine lane is read only by the top"
+names  = ["spine_in[19]", "spine_in[29]", "spine_in[39]", "spine_in[49]", "spine_in[59]", "spine_in[69]", "spine_in[79]", "spine_in[99]",
+          "spine_in[109]", "spine_in[119]", "spine_in[129]", "spine_in[139]", "spine_in[149]", "spine_in[159]", "spine_in[179]", "spine_in[189]",
+          "spine_in[199]", "spine_in[209]", "spine_in[219]", "spine_in[229]", "spine_in[239]", "spine_in[259]", "spine_in[269]", "spine_in[279]",
+          "spine_in[289]", "spine_in[299]", "spine_in[309]", "spine_in[319]", "spine_in[339]", "spine_in[349]", "spine_in[359]", "spine_in[369]",
+          "spine_in[379]", "spine_in[389]", "spine_in[399]", "spine_in[419]", "spine_in[429]", "spine_in[439]", "spine_in[449]", "spine_in[459]",
+          "spine_in[469]", "spine_in[479]", "spine_in[499]", "spine_in[509]", "spine_in[519]", "spine_in[529]", "spine_in[539]", "spine_in[549]",
+          "spine_in[559]", "spine_in[579]", "spine_in[589]", "spine_in[599]", "spine_in[609]", "spine_in[619]", "spine_in[629]", "spine_in[639]"]
+reason = "bit 9 of each spine lane is read only by the top, except in lane 8k, whose grant flag gates the tile's copy of tile k's grants"

@@ -12,66 +12,74 @@ module busy_map (
     input  wire [639:0]  spine_in,
     input  wire          spine_grant_any,
 
-    output reg  [575:0]  grant_copy,
+    output wire [575:0]  grant_copy,
     output reg  [63:0]   busy,
     output wire [7:0]    local_busy,
     output wire [71:0]   local_copy,
     output wire          busy_local_any
 );
 
-    reg          copy_any;
+    reg  [7:0]   group_live;
+    wire         copy_any;
     reg          busy_enable;
-    wire         copy_clk;
     wire         busy_clk;
-    wire [575:0] grant_lanes;
     wire [63:0]  hold_bits;
     wire [63:0]  busy_next;
 
+    genvar g;
     genvar l;
-
-    generate
-        for (l = 0; l < 64; l = l + 1) begin : lane
-            assign grant_lanes[9*l +: 9] = spine_in[10*l +: 9];
-            assign hold_bits[l]          = spine_in[10*l];
-        end
-    endgenerate
 
     // ------------------------------------------------------------------------
     // Grant copy, t6
     // ------------------------------------------------------------------------
 
-    // A copy that holds grants is overwritten with zeros when the beat
-    // carries none, so that no old grant outlives its slot.
-    clock_gate u_copy_gate (
-        .clk         (clk),
-        .enable      ((phase[6] & (spine_grant_any | copy_any)) | reset),
-        .test_enable (scan_en),
-        .gated_clk   (copy_clk)
-    );
+    // The copy is kept in eight groups, one a source tile, each with its own
+    // gate. A group is loaded when its tile's beat flag shows a grant, and
+    // once more with zeros after that, so that no old grant outlives its
+    // slot. Groups without grants are not clocked.
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : copy_group
+            wire        group_grant;
+            wire        group_clk;
+            reg  [71:0] group_copy;
 
-    always @(posedge copy_clk) begin
-        if (reset) begin
-            copy_any   <= 1'b0;
-            grant_copy <= 576'd0;
-        end else begin
-            copy_any   <= spine_grant_any;
-            grant_copy <= grant_lanes & {576{spine_grant_any}};
+            assign group_grant = spine_grant_any & spine_in[80*g+9];
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((phase[6] & (group_grant | group_live[g])) | reset),
+                .test_enable (scan_en),
+                .gated_clk   (group_clk)
+            );
+
+            for (l = 0; l < 8; l = l + 1) begin : lane
+                always @(posedge group_clk) begin
+                    if (reset) begin
+                        group_copy[9*l +: 9] <= 9'd0;
+                    end else begin
+                        group_copy[9*l +: 9] <= spine_in[10*(8*g+l) +: 9] & {9{group_grant}};
+                    end
+                end
+            end
+
+            always @(posedge group_clk) begin
+                if (reset) begin
+                    group_live[g] <= 1'b0;
+                end else begin
+                    group_live[g] <= group_grant;
+                end
+            end
+
+            assign grant_copy[72*g +: 72] = group_copy;
         end
-    end
+    endgenerate
 
+    assign copy_any   = |group_live;
     assign local_copy = grant_copy[72*tile_id +: 72];
 
     // ------------------------------------------------------------------------
     // Busy outputs, t9
     // ------------------------------------------------------------------------
-
-    // The hold bits come straight from the spine pins. The select of each
-    // 64:1 mux is the copy, settled since t6, so only the data legs are late.
-    generate
-        for (l = 0; l < 64; l = l + 1) begin : output_port
-            assign busy_next[l] = grant_copy[9*l+8] & hold_bits[grant_copy[9*l +: 6]];
-        end
-    endgenerate
 
     always @(posedge clk) begin
         if (reset) begin
@@ -80,6 +88,17 @@ module busy_map (
             busy_enable <= phase[8] & (copy_any | (|busy));
         end
     end
+
+    // The hold bits come straight from the spine pins and are isolated
+    // outside the cycle in which busy loads, so that the other beats do not
+    // toggle the 64 mux trees. The select of each mux is the copy, settled
+    // since t6, so only the data legs are late.
+    generate
+        for (l = 0; l < 64; l = l + 1) begin : output_port
+            assign hold_bits[l] = spine_in[10*l] & busy_enable;
+            assign busy_next[l] = grant_copy[9*l+8] & hold_bits[grant_copy[9*l +: 6]];
+        end
+    endgenerate
 
     clock_gate u_busy_gate (
         .clk         (clk),

@@ -18,9 +18,9 @@ module grant_egress (
     wire [63:0]  next_valid;
     wire [127:0] next_class;
     wire [383:0] next_input;
-    reg          grant_shown;
 
     genvar o;
+    genvar g;
 
     // Lane fields: bit 8 valid, bits 7:6 class, bits 5:0 input
     generate
@@ -32,49 +32,73 @@ module grant_egress (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Valid bits, shown for one cycle
+    // Registers by source tile
     // ------------------------------------------------------------------------
 
-    wire valid_clk;
+    // Each group of eight outputs has its own gates. A group loads the grant
+    // beat when it holds a grant, and once more after that, which loads
+    // zeros, so the fields of outputs without a grant read zero in every
+    // grant cycle. A group whose outputs grant nothing is not clocked. The
+    // group gates hang on one root gate, shut in every cycle without a grant
+    // beat or a valid bit to clear.
+    wire [7:0] shown;
+    wire       root_clk;
 
-    clock_gate u_valid_gate (
+    clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (reset | grant_any | grant_shown),
+        .enable      (reset | grant_any | (|shown)),
         .test_enable (scan_en),
-        .gated_clk   (valid_clk)
+        .gated_clk   (root_clk)
     );
 
-    always @(posedge valid_clk) begin
-        if (reset) begin
-            grant_valid <= 64'd0;
-            grant_shown <= 1'b0;
-        end else begin
-            grant_valid <= next_valid & {64{grant_any}};
-            grant_shown <= grant_any;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : group
+            wire group_grant;
+            wire valid_clk;
+            wire data_clk;
+            reg  valid_shown;
+            reg  data_live;
+
+            assign group_grant = grant_any & (|next_valid[8*g +: 8]);
+
+            assign shown[g] = valid_shown;
+
+            clock_gate u_valid_gate (
+                .clk         (root_clk),
+                .enable      (reset | group_grant | valid_shown),
+                .test_enable (scan_en),
+                .gated_clk   (valid_clk)
+            );
+
+            always @(posedge valid_clk) begin
+                if (reset) begin
+                    grant_valid[8*g +: 8] <= 8'd0;
+                    valid_shown           <= 1'b0;
+                end else begin
+                    grant_valid[8*g +: 8] <= next_valid[8*g +: 8] & {8{grant_any}};
+                    valid_shown           <= group_grant;
+                end
+            end
+
+            clock_gate u_data_gate (
+                .clk         (root_clk),
+                .enable      (reset | group_grant | (grant_any & data_live)),
+                .test_enable (scan_en),
+                .gated_clk   (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                if (reset) begin
+                    grant_class[16*g +: 16] <= 16'd0;
+                    grant_input[48*g +: 48] <= 48'd0;
+                    data_live               <= 1'b0;
+                end else begin
+                    grant_class[16*g +: 16] <= next_class[16*g +: 16];
+                    grant_input[48*g +: 48] <= next_input[48*g +: 48];
+                    data_live               <= group_grant;
+                end
+            end
         end
-    end
-
-    // ------------------------------------------------------------------------
-    // Class and input, loaded only with a grant beat
-    // ------------------------------------------------------------------------
-
-    wire data_clk;
-
-    clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (reset | grant_any),
-        .test_enable (scan_en),
-        .gated_clk   (data_clk)
-    );
-
-    always @(posedge data_clk) begin
-        if (reset) begin
-            grant_class <= 128'd0;
-            grant_input <= 384'd0;
-        end else begin
-            grant_class <= next_class;
-            grant_input <= next_input;
-        end
-    end
+    endgenerate
 
 endmodule

@@ -63,19 +63,28 @@ module spine #(
 
     wire [7:0] hit_bits;
     wire [7:0] grant_bits;
+    wire [7:0] request_bits;
+    wire [7:0] hold_bits;
     wire       any_hit;
     wire       any_grant;
-    reg        slot_granted;
 
-    // Tile m is hit when bit 9 of lane 8k+m is set for any k
+    // Tile m is hit when bit 9 of lane 8k+m is set for any k. A tile's
+    // request beat holds a request exactly when one of its own flag bits is
+    // set, and its hold beat when one of its bits 0 is.
     generate
         for (m = 0; m < 8; m = m + 1) begin : tile_flag
             wire [7:0] hit_column;
+            wire [7:0] request_row;
+            wire [7:0] hold_row;
             for (k = 0; k < 8; k = k + 1) begin : source
                 assign hit_column[k] = tile_lanes[10*(8*k+m)+9];
+                assign request_row[k] = tile_lanes[10*(8*m+k)+9];
+                assign hold_row[k]    = tile_lanes[10*(8*m+k)];
             end
-            assign hit_bits[m]   = |hit_column;
-            assign grant_bits[m] = tile_lanes[10*(8*m)+9];
+            assign hit_bits[m]     = |hit_column;
+            assign grant_bits[m]   = tile_lanes[10*(8*m)+9];
+            assign request_bits[m] = |request_row;
+            assign hold_bits[m]    = |hold_row;
         end
     endgenerate
 
@@ -89,8 +98,7 @@ module spine #(
                          (in_t1 & any_hit)    |
                          (in_t5 & any_grant)  |
                          (|request_hit)       |
-                         grant_any            |
-                         slot_granted;
+                         grant_any;
 
     clock_gate u_flag_gate (
         .clk         (clk),
@@ -99,17 +107,14 @@ module spine #(
         .gated_clk   (flag_clk)
     );
 
-    // Each flag is high only in the cycle after its beat is captured.
-    // slot_granted stays high from t6 to t8 for the hold capture.
+    // Each flag is high only in the cycle after its beat is captured
     always @(posedge flag_clk) begin
         if (reset) begin
-            request_hit  <= 8'd0;
-            grant_any    <= 1'b0;
-            slot_granted <= 1'b0;
+            request_hit <= 8'd0;
+            grant_any   <= 1'b0;
         end else begin
-            request_hit  <= hit_bits & {8{in_t1}};
-            grant_any    <= any_grant & in_t5;
-            slot_granted <= (any_grant & in_t5) | (slot_granted & ~in_t8);
+            request_hit <= hit_bits & {8{in_t1}};
+            grant_any   <= any_grant & in_t5;
         end
     end
 
@@ -117,24 +122,35 @@ module spine #(
     // Column registers
     // ------------------------------------------------------------------------
 
-    wire       beat_capture;
+    wire [7:0] beat_bits;
+    wire [3:0] owner;
+    wire [7:0] tile_beat;
+    wire [7:0] tile_content;
     wire       mask_capture;
-    wire [3:0] column_capture;
+    wire       any_beat;
 
-    // Every column takes a beat that holds anything, so that no old lane
-    // stays on the bus. Only the owning column takes a mask. The beat
-    // enables come from the flag bits of the beat itself at the tile pins,
-    // so unlike the other gate enables they are not registered ahead.
-    assign beat_capture = (in_t1 & any_hit)   |
-                          (in_t5 & any_grant) |
-                          (in_t8 & slot_granted);
+    // Beat content of each tile, from the flag bits at the tile pins. These
+    // enables are not registered ahead like the others.
+    assign beat_bits = ({8{in_t1}} & request_bits) |
+                       ({8{in_t5}} & grant_bits)   |
+                       ({8{in_t8}} & hold_bits);
 
     assign mask_capture = visit_valid & in_mask_phase;
+    assign any_beat     = in_t1 | in_t5 | in_t8;
 
+    // Each tile's half of a column takes a beat that holds anything for the
+    // tile, and the next beat after one that did, so that no old lane stays
+    // on the bus. Only the owning column takes a mask. A half that takes
+    // nothing holds zeros, so the bus shows the current beat, except bits
+    // 9:1 in t9 (see spine_column).
     generate
         for (k = 0; k < 4; k = k + 1) begin : column_select
             localparam [1:0] COLUMN = k;
-            assign column_capture[k] = beat_capture | (mask_capture & (visit_column == COLUMN));
+            assign owner[k] = mask_capture & (visit_column == COLUMN);
+        end
+        for (m = 0; m < 8; m = m + 1) begin : tile_select
+            assign tile_beat[m]    = any_beat | owner[m % 4];
+            assign tile_content[m] = beat_bits[m] | owner[m % 4];
         end
     endgenerate
 
@@ -142,7 +158,9 @@ module spine #(
         .clk       (clk),
         .reset     (reset),
         .scan_en   (scan_en),
-        .capture   (column_capture[0]),
+        .beat      ({tile_beat[4], tile_beat[0]}),
+        .hold_beat ({2{in_t8}}),
+        .content   ({tile_content[4], tile_content[0]}),
         .lanes_in  ({tile_lanes[80*4 +: 80], tile_lanes[80*0 +: 80]}),
         .lanes_out ({spine_bus[80*4 +: 80], spine_bus[80*0 +: 80]})
     );
@@ -151,7 +169,9 @@ module spine #(
         .clk       (clk),
         .reset     (reset),
         .scan_en   (scan_en),
-        .capture   (column_capture[1]),
+        .beat      ({tile_beat[5], tile_beat[1]}),
+        .hold_beat ({2{in_t8}}),
+        .content   ({tile_content[5], tile_content[1]}),
         .lanes_in  ({tile_lanes[80*5 +: 80], tile_lanes[80*1 +: 80]}),
         .lanes_out ({spine_bus[80*5 +: 80], spine_bus[80*1 +: 80]})
     );
@@ -160,7 +180,9 @@ module spine #(
         .clk       (clk),
         .reset     (reset),
         .scan_en   (scan_en),
-        .capture   (column_capture[2]),
+        .beat      ({tile_beat[6], tile_beat[2]}),
+        .hold_beat ({2{in_t8}}),
+        .content   ({tile_content[6], tile_content[2]}),
         .lanes_in  ({tile_lanes[80*6 +: 80], tile_lanes[80*2 +: 80]}),
         .lanes_out ({spine_bus[80*6 +: 80], spine_bus[80*2 +: 80]})
     );
@@ -169,7 +191,9 @@ module spine #(
         .clk       (clk),
         .reset     (reset),
         .scan_en   (scan_en),
-        .capture   (column_capture[3]),
+        .beat      ({tile_beat[7], tile_beat[3]}),
+        .hold_beat ({2{in_t8}}),
+        .content   ({tile_content[7], tile_content[3]}),
         .lanes_in  ({tile_lanes[80*7 +: 80], tile_lanes[80*3 +: 80]}),
         .lanes_out ({spine_bus[80*7 +: 80], spine_bus[80*3 +: 80]})
     );

@@ -24,6 +24,7 @@ module status_ingress (
 );
 
     genvar p;
+    genvar g;
 
     // ------------------------------------------------------------------------
     // Ready and valid bits
@@ -38,13 +39,33 @@ module status_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (reset) begin
-            update_valid <= 64'd0;
-        end else begin
-            update_valid <= status_valid & {64{status_ready}};
+    // The valid bits and the port gates below hang on one gate for each
+    // group of eight ports, open while a valid bit arrives or is held, so an
+    // idle group clocks nothing behind it.
+    wire [7:0] group_clk;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : group
+            wire group_enable;
+
+            assign group_enable = reset | (|status_valid[8*g +: 8]) | (|update_valid[8*g +: 8]);
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (group_enable),
+                .test_enable (scan_en),
+                .gated_clk   (group_clk[g])
+            );
+
+            always @(posedge group_clk[g]) begin
+                if (reset) begin
+                    update_valid[8*g +: 8] <= 8'd0;
+                end else begin
+                    update_valid[8*g +: 8] <= status_valid[8*g +: 8] & {8{status_ready}};
+                end
+            end
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Data bits, gated by each port's valid bit
@@ -62,7 +83,7 @@ module status_ingress (
             assign data_enable = reset | (status_valid[p] & status_ready);
 
             clock_gate u_gate (
-                .clk         (clk),
+                .clk         (group_clk[p/8]),
                 .enable      (data_enable),
                 .test_enable (scan_en),
                 .gated_clk   (data_clk)
