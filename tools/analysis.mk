@@ -17,10 +17,14 @@ ANALYSIS_TIMEOUT ?= 3600
 # under the scope. poppy inlines the cell models, so the activity file holds
 # nets and not cell pins. The window opens at the given tick (1 ps) and
 # closes at the end of the run. The kit's specify blocks are left out,
-# since their delays are all zero.
+# since their delays are all zero. Registers start at zero (-initreg 0):
+# the bench checks the grant fields from the first cycle of the power-on
+# reset, before that reset has reached the east registers, and a netlist
+# shows them unknown there. The reset itself is checked in four states by
+# make check-reset.
 #   $(1) file list, $(2) plusargs, $(3) activity file, $(4) scope,
 #   $(5) start in ps, $(6) log
-analysis_activity = timeout $(ANALYSIS_TIMEOUT) $(POPPY) sim -f $(1) --top sched_tb -nospecify \
+analysis_activity = timeout $(ANALYSIS_TIMEOUT) $(POPPY) sim -f $(1) --top sched_tb -nospecify -initreg 0 \
     --threads $(ANALYSIS_THREADS) --build-threads $(ANALYSIS_THREADS) \
     --activity $(3) --activity-scope $(4) --activity-from $(5) $(2) < /dev/null > $(6) 2>&1
 

@@ -181,9 +181,9 @@ $(2)/views/$(1).lef $(2)/views/$(1)_slow.lib $(2)/views/$(1)_typical.lib $(2)/vi
 	@mkdir -p $(2)/views
 	for corner in slow typical fast; do \
 	    case $$$$corner in \
-	        slow)    libs='$(SLOW_LIBS)' ;; \
-	        typical) libs='$(TYPICAL_LIBS)' ;; \
-	        fast)    libs='$(FAST_LIBS)' ;; \
+	        slow)    libs='$(SLOW_LIBS) $($(1)_SLOW_VIEWS)' ;; \
+	        typical) libs='$(TYPICAL_LIBS) $($(1)_TYPICAL_VIEWS)' ;; \
+	        fast)    libs='$(FAST_LIBS) $($(1)_FAST_VIEWS)' ;; \
 	    esac; \
 	    LAYOUT_DB=$$< LAYOUT_SDC=$(5) LAYOUT_LIBS="$$$$libs" LAYOUT_CORNER=$$$$corner \
 	    LAYOUT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_DIR=$(2)/views DESIGN_NAME=$(1) \
