@@ -71,7 +71,8 @@ TILE_RESULTS := $(call orfs_results,$(TILE_DIR),sched_tile)
 
 TILE_FLOORPLAN_FILES := flow/common/dont_use.tcl flow/sched_tile/pins.tcl flow/sched_tile/tapcell.tcl \
                         flow/sched_tile/pdn.tcl flow/common/scan_swap.tcl
-TILE_PLACE_FILES     := flow/common/scan_stitch.tcl
+TILE_PLACE_FILES     := flow/common/scan_stitch.tcl flow/sched_tile/clock_gate_cells.tcl \
+                        flow/sched_tile/clock_gates.tcl flow/sched_tile/clock_gates_freeze.tcl
 TILE_CTS_FILES       := flow/common/post_cts.tcl
 TILE_ROUTE_FILES     :=
 
@@ -127,6 +128,7 @@ TILE_VIEWS  := $(TILE_DIR)/views/sched_tile.lef $(TILE_DIR)/views/sched_tile_slo
 # used at both corners.
 sched_top_SLOW_VIEWS := $(TILE_DIR)/views/sched_tile_slow.lib $(SRAM_LIB)
 sched_top_FAST_VIEWS := $(TILE_DIR)/views/sched_tile_fast.lib $(SRAM_LIB)
+sched_top_TYPICAL_VIEWS := $(TILE_DIR)/views/sched_tile_typical.lib $(SRAM_LIB)
 
 TOP_FLOORPLAN_FILES := $(addprefix flow/sched_top/,geometry.tcl outline.tcl floorplan.tcl pins.tcl \
                        keepouts.tcl pdn.tcl) flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TILE_VIEWS)
@@ -234,13 +236,61 @@ include mk/checks.mk
 
 SIGNOFF_CONFIGS := signoff/sched_tile.toml signoff/sched_top.toml
 
+# Every level is rebuilt to GDS and its hand-off views, then signed off,
+# tile first, since the top's check of levels reads the tile's run. The
+# project's own checks follow. Every step runs, and the target fails at the
+# end if any step failed. Only SIGNOFF PASS counts as passed: an open run,
+# whose misses are all listed as pending, still fails here.
+SIGNOFF_CHECKS := check-floorplan check-layout checks analysis analysis-bad
+
 .PHONY: signoff
 signoff:
 	@for config in $(SIGNOFF_CONFIGS); do \
 	    test -f $$config || { echo "signoff: $$config is missing"; exit 1; }; \
 	done
-	signoff run signoff/sched_tile.toml
-	signoff run signoff/sched_top.toml
+	$(MAKE) gds-tile abstract-tile report-route-tile gds-top abstract-top report-route-top handoff
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    log=$(BUILD)/signoff_$$(basename $$config .toml).log; \
+	    signoff run $$config 2>&1 | tee $$log; \
+	    tail -1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each level's GDS, abstract LEF, timing views by corner, routed netlist,
+# extracted parasitics and constraints by mode, copied under fixed names
+HANDOFF_DIR := $(BUILD)/handoff
+
+# $(1) level, $(2) level folder, $(3) layout results
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/.done: $(3)/6_final.gds $(3)/6_final.v $(3)/6_final.spef \
+        $(2)/views/$(1).lef $(foreach corner,slow typical fast,$(2)/views/$(1)_$(corner).lib) \
+        constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(3)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(3)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(3)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(2)/views/$(1).lef $(2)/views/$(1)_*.lib $(HANDOFF_DIR)/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+	cd $(HANDOFF_DIR)/$(1) && sha256sum $(1).* $(1)_* > SHA256SUMS
+	touch $$@
+endef
+
+$(eval $(call handoff_rules,sched_tile,$(TILE_DIR),$(TILE_RESULTS)))
+$(eval $(call handoff_rules,sched_top,$(TOP_DIR),$(TOP_RESULTS)))
+
+.PHONY: handoff handoff-tile handoff-top abstract-top
+abstract-top: $(TOP_DIR)/views/sched_top.lef
+handoff-tile: $(HANDOFF_DIR)/sched_tile/.done
+handoff-top: $(HANDOFF_DIR)/sched_top/.done
+handoff: handoff-tile handoff-top
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -63,6 +63,8 @@ export PDN_TCL             = $(TILE_FLOW)/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL          = $(TILE_FLOW)/clock_gates.tcl
+export PRE_DETAIL_PLACE_TCL           = $(TILE_FLOW)/clock_gates_freeze.tcl
 export SCAN_CHAINS         = 20
 export SCAN_CHAIN_LIMIT    = 400
 

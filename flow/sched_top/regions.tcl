@@ -59,13 +59,14 @@ proc place_instances {name boxes instances} {
     [join [lmap box $boxes {format "(%.1f %.1f %.1f %.1f)" {*}$box}] " "]]
 }
 
-# Registers and clock gates of the status ports of some tiles
+# Registers and clock gates of the status ports of some tiles, with the
+# gate of each tile's group of ports
 proc status_instances {tiles} {
   set found {}
   foreach inst [[fp_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_status_ingress\.(?:port\[(\d+)\]\.|update_valid\[(\d+)\])} $name -> first second]} {
-      set port [expr {$first ne "" ? $first : $second}]
+    if {[regexp {^u_status_ingress\.(?:port\[(\d+)\]\.|update_valid\[(\d+)\]|group\[(\d+)\]\.)} $name -> first second third]} {
+      set port [expr {$first ne "" ? $first : ($second ne "" ? $second : 8 * $third)}]
       if {$port / 8 in $tiles} {
         lappend found $inst
       }

@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# clock_gates_freeze.tcl
+# Clock gates at the clock pin made legal and fixed
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_gate_cells.tcl]
+
+clock_pin_cells
+
+# The whole design is legalized once here, then the cells at the pin are
+# fixed, so that the stock detailed placement and its wire-length pass
+# leave them where they are
+detailed_placement
+foreach inst [concat $gates $registers] {
+    $inst setPlacementStatus FIRM
+}
+
+utl::info FLW 915 "Fixed [llength $gates] clock gates and [llength $registers] ungated registers at the clock pin."
