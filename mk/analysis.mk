@@ -20,7 +20,7 @@ BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 ANALYSIS_MODELS := $(foreach flavour,L R SL,$(ANALYSIS_DIR)/models/cells_$(flavour).v)
 
 .PHONY: analysis analysis-bad power power-tile power-top power-bad
-.PHONY: flat-timing flat-timing-bad clock-slew clock-slew-tile clock-slew-bad
+.PHONY: flat-timing flat-timing-bad clock-slew clock-slew-tile clock-slew-top clock-slew-bad
 
 analysis: power clock-slew flat-timing
 analysis-bad: power-bad clock-slew-bad flat-timing-bad
@@ -260,7 +260,19 @@ SLEW_REGISTER_PS=$(if $(filter typical,$(2)),$(SLEW_REGISTER_PS)) SLEW_TABLE=$(5
 $(call analysis_timer,scripts/clock_slew/clock_slew.tcl,$(4))
 endef
 
-clock-slew: clock-slew-tile
+# One session on the routed top with its eight routed tiles, whose trees
+# are timed from the top's clock port down to every tile register
+define clock_slew_top
+SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_LIBS='$(call corner_libs_of,$(2)) $(SRAM_LIB)' \
+SLEW_NETLISTS='$(TILE_ROUTED_NETLIST) $(TOP_LAYOUT_DIR)/sched_top.v' SLEW_TOP=sched_top \
+SLEW_SPEF=$(TOP_LAYOUT_DIR)/sched_top.spef \
+SLEW_BLOCK_SPEF='$(foreach instance,$(TILE_INSTANCES),$(instance) $(TILE_ROUTED_SPEF))' \
+SLEW_SDC="constraints/sched_top_$(1).sdc $(3)" SLEW_LIBRARY_PS=$(SLEW_LIBRARY_PS) \
+SLEW_REGISTER_PS=$(if $(filter typical,$(2)),$(SLEW_REGISTER_PS)) SLEW_TABLE=$(5) \
+$(call analysis_timer,scripts/clock_slew/clock_slew.tcl,$(4))
+endef
+
+clock-slew: clock-slew-tile clock-slew-top
 
 clock-slew-tile:
 	@for file in $(TILE_ROUTED_NETLIST) $(TILE_ROUTED_SPEF); do \
@@ -277,6 +289,24 @@ clock-slew-tile:
 	        fast)    $(call clock_slew_tile,$$mode,fast,,$$report,$$table) || status=1 ;; \
 	    esac; \
 	    sed -n '/^Clock tree slew/,$$p' $$report | tee -a $(SLEW_DIR)/clock_slew.txt; \
+	    grep -q '^CLOCK SLEW PASS' $$report || status=1; \
+	done; done; \
+	exit $$status
+
+clock-slew-top: $(TOP_LAYOUT_DIR)/sched_top.v
+	@test "$(TOP_TREE_BUILT)" = 1 || { echo "clock-slew-top: the top's tree is not built"; exit 1; }
+	@mkdir -p $(SLEW_DIR)
+	@: > $(SLEW_DIR)/clock_slew_top.txt
+	@status=0; \
+	for mode in func shift; do for corner in slow typical fast; do \
+	    report=$(SLEW_DIR)/top_$${mode}_$$corner.rpt; \
+	    table=$(SLEW_DIR)/top_$${mode}_$$corner.tsv; \
+	    case $$corner in \
+	        slow)    $(call clock_slew_top,$$mode,slow,,$$report,$$table) || status=1 ;; \
+	        typical) $(call clock_slew_top,$$mode,typical,,$$report,$$table) || status=1 ;; \
+	        fast)    $(call clock_slew_top,$$mode,fast,,$$report,$$table) || status=1 ;; \
+	    esac; \
+	    sed -n '/^Clock tree slew/,$$p' $$report | tee -a $(SLEW_DIR)/clock_slew_top.txt; \
 	    grep -q '^CLOCK SLEW PASS' $$report || status=1; \
 	done; done; \
 	exit $$status

@@ -23,10 +23,19 @@ foreach lib [env_list SLEW_LIBS] {
 foreach netlist [env_list SLEW_NETLISTS] {
     read_verilog $netlist
 }
-link_design $::env(SLEW_TOP)
+# A top keeps its hierarchy, so that each tile's parasitics can be read by
+# its instance path
+if {[env_list SLEW_BLOCK_SPEF] ne ""} {
+    link_design -hier $::env(SLEW_TOP)
+} else {
+    link_design $::env(SLEW_TOP)
+}
 
 if {[env_list SLEW_SPEF] ne ""} {
     read_spef $::env(SLEW_SPEF)
+}
+foreach {instance spef} [env_list SLEW_BLOCK_SPEF] {
+    read_spef -path $instance $spef
 }
 
 # ----------------------------------------------------------------------------

@@ -32,6 +32,9 @@ def bench_verdict(log):
         return "no log"
     with open(log) as handle:
         lines = [line.strip() for line in handle if line.strip()]
+
+    # The simulator's own warnings may follow the bench's verdict
+    lines = [line for line in lines if not re.match(r"^\S+: warning: ", line)]
     if any(line.startswith("BENCH FAIL") for line in lines):
         return "BENCH FAIL"
     if not lines or lines[-1] != "BENCH PASS":
