@@ -45,4 +45,16 @@ foreach inst $cells {
     incr index
 }
 
+# Their scan enable pins leave the tree that the chain stitching built for
+# their old places and join the port's net, which starts beside them. The
+# scan enable repair before detailed placement then buffers that net.
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach inst $cells {
+    set pin [$inst findITerm SE]
+    if {$pin ne "NULL"} {
+        $pin disconnect
+        $pin connect $scan_enable
+    }
+}
+
 utl::info FLW 913 "Moved [llength $gates] clock gates and [llength $registers] ungated registers to the clock pin."

@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] clock_gate_cells.tcl]
 
 clock_pin_cells
 
+# The scan enable reaches all of them in one spot, and its tree is
+# repaired for slew before they are made legal
+estimate_parasitics -placement
+source [file join [file dirname [info script]] .. common scan_enable.tcl]
+
 # The whole design is legalized once here, then the cells at the pin are
 # fixed, so that the stock detailed placement and its wire-length pass
 # leave them where they are

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # Scan enable
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] scan_enable.tcl]
+source [file join [file dirname [info script]] .. common scan_enable.tcl]
 
 # ----------------------------------------------------------------------------
 # Setup

@@ -9,7 +9,7 @@
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 estimate_parasitics -global_routing
-source [file join [file dirname [info script]] scan_enable.tcl]
+source [file join [file dirname [info script]] .. common scan_enable.tcl]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
