@@ -150,9 +150,11 @@ module sched_tb;
   int ready_updates;
   int resets_seen;
 
-  // Grant fields shown while grant_valid is low
+  // Grant fields shown while grant_valid is low. Nothing is specified for
+  // them before the first core reset has cleared them.
   bit [5:0] shown_input [PORTS];
   bit [1:0] shown_class [PORTS];
+  bit       fields_known;
 
   // AXI reset tracking
   int axi_low_count;
@@ -852,7 +854,8 @@ module sched_tb;
   // The fields of an output without a grant keep the values of its last
   // grant. In a cycle in which other outputs show grants the design loads
   // every lane of the grant beat, so zero is accepted there as well, and
-  // during a core reset.
+  // during a core reset. Until the first core reset has cleared them, any
+  // value is taken as the one shown.
   function automatic void check_grant_fields(bit resetting);
     bit any_shown;
     any_shown = (grant_valid !== '0);
@@ -861,7 +864,7 @@ module sched_tb;
       logic [1:0] class_now;
       input_now = grant_input[6*o +: 6];
       class_now = grant_class[2*o +: 2];
-      if (grant_valid[o] === 1'b1) begin
+      if (!fields_known || grant_valid[o] === 1'b1) begin
         shown_input[o] = input_now;
         shown_class[o] = class_now;
       end else if (input_now === shown_input[o] && class_now === shown_class[o]) begin
@@ -915,6 +918,7 @@ module sched_tb;
         models.delete();
         if (!grants_zero || grant_class !== '0 || grant_input !== '0)
           fail("grant outputs not cleared by the core reset");
+        fields_known = 1;
         if (core_state == CORE_IN_RESET && status_ready !== 1'b0)
           fail("status_ready high during the core reset");
       end
