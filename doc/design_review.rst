@@ -102,8 +102,8 @@ record 09).
 Item  Failing case                            Severity  Fix                                 Covered by
 ====  ======================================  ========  ==================================  ==========================
 L1    Partial load takes 39.5% of full-load   high      The grant copy is gated by source   ``make power-top``
-      power and idle 17.1%: idle tiles clock            tile and its hold bits isolated;    (idle 14.2%, partial
-      their whole grant copy every slot, the            the spine columns and the east      37.8%: the partial-load
+      power and idle 17.1%: idle tiles clock            tile and its hold bits isolated;    (idle 13.0%, partial
+      their whole grant copy every slot, the            the spine columns and the east      36.9%: the partial-load
       spine columns and east registers clock            registers are gated by tile under   limit is still missed,
       all lanes for two active tiles, and the           root gates; the status valid bits   see signoff/pending)
       tiles' clock gates hang on spread leaf            hang on group gates; the tile's

@@ -32,6 +32,10 @@ Run  Core (um)  Stage       WNS     TNS    Hold    Overflow  DRC   Area (um2)   
 05   87.75      GDS         +8.8    0      +9.5    6         0     5,583 (72.5%)   --
 06   87.75      GDS         +8.8    0      +9.5    6         0     5,583 (72.5%)   03_tile_signoff
 07   87.75      GDS         +15.8   0      +10.8   --        0     5,469 (71.0%)   03_tile_signoff
+08   87.75      GDS         +5.1    0      +10.1   --        0     5,552 (72.1%)   09_power_gating
+09   87.75      GDS         +20.9   0      +5.3    --        0     5,513 (71.6%)   09_power_gating
+10   87.75      GDS         +12.1   0      +7.3    --        0     5,552 (72.1%)   09_power_gating
+11   87.75      GDS         +6.4    0      +8.0    --        0     5,508 (71.5%)   10_signoff
 ===  =========  ==========  ======  =====  ======  ========  ====  ==============  ==========
 
 The figures come from these commands:
@@ -69,6 +73,14 @@ Run 06 was then given to the sign-off command in full (record
 03_tile_signoff). Run 07 is the tile rebuilt after it, with the grid's
 straps every 7.2 um and the spine port's load fix, from ``make route-tile
 report-route-tile``. Its overflow was not read.
+
+Runs 08 to 11 take the power changes of record 09 (``make gds-tile
+report-route-tile abstract-tile``, 5 to 6.5 minutes each). Their cell
+counts are 43,380, 43,007, 43,595 and 43,250. The areas of runs 08 to 10
+are derived from the utilization that the report printed, since the
+reports themselves were overwritten. Run 11 adds the scan enable repair
+that sign-off asked for after run 10. Run 11 passed a whole sign-off run
+(record 10).
 
 2 Top level
 ===========
@@ -109,6 +121,13 @@ T17  GDS           routed     +25.7   0         +3.3   26        0      33,728 (
 T18  GDS           placement  +36.8   0         --     --        --     30,897 (57.7%)  08_top_signoff_fixes
                    tree       +3.6    0         +25.0                   33,153 (58.0%)
                    routed     +9.1    0         +15.4  13        0      36,235 (58.3%)
+T19  GDS           routed     +46.5   0         +15.1  --        0      36,086 (58.3%)  09_power_gating
+T20  GDS           routed     +18.5   0         +15.3  --        0      38,165 (58.4%)  09_power_gating
+T21  GDS           routed     +22.6   0         +15.0  --        0      37,316 (58.4%)  09_power_gating
+T22  GDS           routed     +11.0   0         +15.2  --        0      37,856 (58.5%)  09_power_gating
+T23  GDS           routed     +21.2   0         +11.2  --        0      38,367 (58.4%)  09_power_gating
+T24  GDS           routed     +18.7   0         +15.0  --        0      39,723 (58.6%)  09_power_gating
+T25  GDS           routed     +15.3   0         +15.2  --        0      38,964 (58.5%)  10_signoff
 ===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
 
 The figures come from these commands: placement from ``make report-top``,
