@@ -31,3 +31,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Square tile at 72% utilization, as frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 8100

@@ -100,3 +100,13 @@ min    = 99.0
 [[goal]]
 figure = "bench_slot_cycles"
 max    = 10
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Outline at RTL freeze: eight tiles at 72% utilization in two rows of four,
+# channels of 10 um at most, the spine between the rows, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max    = 125100
