@@ -19,11 +19,11 @@ PLATFORM_RC     := $(ASAP7_DIR)/setRC.tcl
 BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ANALYSIS_MODELS := $(foreach flavour,L R SL,$(ANALYSIS_DIR)/models/cells_$(flavour).v)
 
-.PHONY: analysis analysis-bad power power-tile power-top power-bad
+.PHONY: analysis analysis-bad power power-tile power-top power-bad power-breakdown-bad
 .PHONY: flat-timing flat-timing-bad clock-slew clock-slew-tile clock-slew-top clock-slew-bad
 
 analysis: power clock-slew flat-timing
-analysis-bad: power-bad clock-slew-bad flat-timing-bad
+analysis-bad: power-bad power-breakdown-bad clock-slew-bad flat-timing-bad
 power: power-top
 
 # ----------------------------------------------------------------------------
@@ -76,6 +76,7 @@ POWER_FROM_NS       := 1000
 POWER_ANNOTATED_PCT := 95
 POWER_IDLE_PCT      := 15
 POWER_PARTIAL_PCT   := 35
+POWER_BREAKDOWN_PCT := 0.1
 
 # Clock slew at the registers of a top without its tree: about what the
 # tile's tree gives its registers at the typical corner (clock-slew-tile)
@@ -91,7 +92,7 @@ POWER_TOP_DIR  := $(ANALYSIS_DIR)/power_top
 #   $(1) folder, $(2) simulation files, $(3) activity scope, $(4) module at
 #   each timer scope, $(5) timer scopes, $(6) netlists, $(7) parasitics,
 #   $(8) block parasitics (instance, file), $(9) scenario file, $(10) 1 once
-#   the level's clock tree is built
+#   the level's clock tree is built, $(11) 1 to report each cell's power
 define power_runs
 @for file in $(6) $(7) $(lastword $(8)); do test -f $$file || { echo "power: $$file is missing"; exit 1; }; done
 rm -rf $(1)/runs && mkdir -p $(1)/runs
@@ -107,7 +108,7 @@ grep -v '^ *#' $(9) | awk 'NF { $$1 = ""; print }' | sort -u | while read -r plu
     POWER_LIBS='$(TYPICAL_LIBS) $(SRAM_LIB)' POWER_NETLISTS='$(6)' POWER_TOP=$(4) POWER_SDC=constraints/$(4)_func.sdc \
     POWER_SPEF='$(7)' POWER_BLOCK_SPEF='$(8)' POWER_SAIF=$(1)/runs/$$run.pins.saif POWER_SCOPES='$(5)' \
     POWER_TREE_BUILT=$(10) POWER_IDEAL_SLEW=$(POWER_IDEAL_SLEW_PS) \
-    POWER_RESULT=$(1)/runs/$$run.power.tsv \
+    POWER_RESULT=$(1)/runs/$$run.power.tsv $(if $(filter 1,$(11)),POWER_INSTANCES=$(1)/runs/$$run.instances.txt) \
     $(call analysis_timer,scripts/power/power.tcl,$(1)/runs/$$run.timer.log) \
         || { tail -20 $(1)/runs/$$run.timer.log; exit 1; }; \
     grep '^power ' $(1)/runs/$$run.timer.log; \
@@ -120,6 +121,15 @@ define power_summary
 python3 scripts/power/power_summary.py --scenarios $(2) --runs $(1)/runs --label '$(3)' \
     --from-ns $(POWER_FROM_NS) --annotated-pct $(POWER_ANNOTATED_PCT) \
     --idle-pct $(POWER_IDLE_PCT) --partial-pct $(POWER_PARTIAL_PCT) $(if $(strip $(4)),--note '$(strip $(4))')
+endef
+
+# Top level by tile and group, from each cell's power in the runs. The
+# script imports its neighbours, and no bytecode is left beside them.
+#   $(1) folder, $(2) scenario file
+define power_breakdown
+PYTHONDONTWRITEBYTECODE=1 python3 scripts/power/power_breakdown.py --scenarios $(2) --runs $(1)/runs --top sched_top \
+    $(foreach netlist,$(TILE_ROUTED_NETLIST) $(TOP_LAYOUT_DIR)/sched_top.v,--netlist $(netlist)) \
+    $(foreach lib,$(TYPICAL_LIBS) $(SRAM_LIB),--liberty $(lib)) --tolerance-pct $(POWER_BREAKDOWN_PCT)
 endef
 
 # Tile level: the top's RTL with the eight tiles as the routed netlist, each
@@ -153,13 +163,17 @@ $(eval $(call content_stamp,$(POWER_TOP_DIR)/inputs.sum,\
 $(POWER_TOP_DIR)/runs.done: $(POWER_TOP_DIR)/inputs.sum $(ANALYSIS_MODELS) $(TOP_LAYOUT_DIR)/sched_top.v
 	$(call power_runs,$(POWER_TOP_DIR),$(POWER_TOP_SIM),sched_tb.dut,sched_top,sched_tb/dut,\
 	    $(TILE_ROUTED_NETLIST) $(TOP_LAYOUT_DIR)/sched_top.v,$(TOP_LAYOUT_DIR)/sched_top.spef,\
-	    $(foreach instance,$(TILE_INSTANCES),$(instance) $(TILE_ROUTED_SPEF)),$(POWER_SCENARIOS),$(TOP_TREE_BUILT))
+	    $(foreach instance,$(TILE_INSTANCES),$(instance) $(TILE_ROUTED_SPEF)),$(POWER_SCENARIOS),$(TOP_TREE_BUILT),1)
 	touch $@
 
+# The breakdown is made and kept even where the ratios fail
 power-top: $(POWER_TOP_DIR)/runs.done
 	$(call power_summary,$(POWER_TOP_DIR),$(POWER_SCENARIOS),the top netlist with eight routed tiles,\
 	    $(TOP_LAYOUT_NOTE)) | tee $(POWER_TOP_DIR)/power.txt; \
-	exit $${PIPESTATUS[0]}
+	summary=$${PIPESTATUS[0]}; \
+	$(call power_breakdown,$(POWER_TOP_DIR),$(POWER_SCENARIOS)) | tee $(POWER_TOP_DIR)/breakdown.txt; \
+	breakdown=$${PIPESTATUS[0]}; \
+	test $$summary -eq 0 && test $$breakdown -eq 0
 
 # Two bad cases on the tile level's runs: the scenario file with full load
 # and idle swapped, and an activity file of another design, which names no
@@ -188,6 +202,30 @@ power-bad: $(POWER_TILE_DIR)/runs.done
 	    && test $$(grep -c '^  [a-z]*: activity annotates 0.0% of the pins' $(POWER_TILE_DIR)/power_foreign.txt) -eq 3 \
 	    && grep -q '^POWER FAIL' $(POWER_TILE_DIR)/power_foreign.txt \
 	    && echo "power-bad: the check fails on both bad cases, as it must"
+
+# Two bad cases on the top's runs: a scenario file without the partial run,
+# and reports by instance that leave out the cells of u_tile_5. The target
+# passes only when the breakdown fails on the missing scenario in the first
+# case and on the missing tile in the second.
+POWER_BREAKDOWN_BAD := tests/cases/power_missing_partial.txt
+
+power-breakdown-bad: $(POWER_TOP_DIR)/runs.done
+	-$(call power_breakdown,$(POWER_TOP_DIR),$(POWER_BREAKDOWN_BAD)) > $(POWER_TOP_DIR)/breakdown_no_partial.txt
+	@sed -n '/^  /,$$p' $(POWER_TOP_DIR)/breakdown_no_partial.txt
+	rm -rf $(POWER_TOP_DIR)/missing_tile && mkdir -p $(POWER_TOP_DIR)/missing_tile/runs
+	for result in $(POWER_TOP_DIR)/runs/*.power.tsv; do \
+	    run=$$(basename $$result .power.tsv); \
+	    cp $$result $(POWER_TOP_DIR)/missing_tile/runs/; \
+	    grep -v ' u_tile_5/' $(POWER_TOP_DIR)/runs/$$run.instances.txt > $(POWER_TOP_DIR)/missing_tile/runs/$$run.instances.txt; \
+	done
+	-$(call power_breakdown,$(POWER_TOP_DIR)/missing_tile,$(POWER_SCENARIOS)) > $(POWER_TOP_DIR)/breakdown_missing_tile.txt
+	@sed -n '/^  /,$$p' $(POWER_TOP_DIR)/breakdown_missing_tile.txt
+	@grep -q '^  $(POWER_BREAKDOWN_BAD) names no partial scenario$$' $(POWER_TOP_DIR)/breakdown_no_partial.txt \
+	    && grep -q '^POWER BREAKDOWN FAIL' $(POWER_TOP_DIR)/breakdown_no_partial.txt \
+	    && test $$(grep -c '^  [a-z]*: [0-9]* cells of the netlists are not in .* (u_tile_5 [0-9]*)$$' \
+	        $(POWER_TOP_DIR)/breakdown_missing_tile.txt) -eq 3 \
+	    && grep -q '^POWER BREAKDOWN FAIL' $(POWER_TOP_DIR)/breakdown_missing_tile.txt \
+	    && echo "power-breakdown-bad: the breakdown fails on both bad cases, as it must"
 
 # ----------------------------------------------------------------------------
 # Flat timing

@@ -58,6 +58,13 @@ if {$clock_tree_built} {
 set result [open $::env(POWER_RESULT) w]
 puts $result "scope\tpins\tannotated\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\tmacro_mw\tpad_mw"
 
+# Leaf cells of every block, for the report by instance
+set instance_report [env_list POWER_INSTANCES]
+if {$instance_report ne ""} {
+    set leaves [get_cells -hierarchical -filter "is_hierarchical == false" *]
+    close [open $instance_report w]
+}
+
 foreach scope [env_list POWER_SCOPES] {
     sta::redirect_string_begin
     read_saif -scope $scope $::env(POWER_SAIF)
@@ -100,6 +107,14 @@ foreach scope [env_list POWER_SCOPES] {
 
     puts "power $scope: [format %.3f [expr {1e3 * [dict get $power Total total]}]] mW,\
           $annotated of $pins pins annotated"
+
+    # Each cell's power, under a line that names the scope
+    if {$instance_report ne ""} {
+        set handle [open $instance_report a]
+        puts $handle "scope $scope"
+        close $handle
+        report_power -instances $leaves -digits 6 >> $instance_report
+    }
 }
 
 close $result
