@@ -110,3 +110,44 @@ L1    Partial load takes 39.5% of full-load   high      The grant copy is gated 
       buffers that always toggle                        clock gates stand fixed at its
                                                         clock pin
 ====  ======================================  ========  ==================================  ==========================
+
+5 Review of the busy beat
+=========================
+
+The partial-load target led to a change of the architecture: a tile copies
+grant groups only while one of its inputs has a target, and the top forms
+the busy vector once in t8 and sends it on bit 0 of the spine lanes. The
+changed sections of the specification went to one more reader who had no
+part in the change, with the requirements and the plan. The reader worked
+the cases below through the text cycle by cycle. An idle tile's first
+update while its target output is held, a tile that becomes active in the
+slot of its first update, the last cell of a pair whose input tile copies
+nothing else, a core reset while pairs hold, a visit to an output of an idle
+tile, and a stale bit 0 at one, two and three classes showed no fault. The
+faults found are listed in the table that follows.
+
+====  ======================================  ========  ==================================  ==========================
+Item  Failing case                            Severity  Fix                                 Covered by
+====  ======================================  ========  ==================================  ==========================
+B1    The text let a tile clock its busy      high      The specification says that a       ``last_cell_idle_tile``
+      register only for its own outputs, so             group loads when its tile granted
+      a released output stays busy in the               or any of its bits is set; the RTL
+      other tiles and is never requested                does so
+      again
+B2    The busy register's gate enable came    medium    Busy kept in eight groups by        tile sign-off timing
+      from the spine pins in t9, with about             source tile, each enable
+      100 ps to spare and against the rule              registered in t8 from the grant
+      that enables are registered                       flags of t6
+B3    The top's path from a tile's hold bit   medium    Left to the top's flat timing at    ``make flat-timing``,
+      through the 64:1 select to the column             both corners; the tile's flop       top sign-off
+      registers is longer than the top's                drives its pin directly
+      share of the 550 ps budget
+B4    "A group that was not loaded holds      low       Text corrected: a skipped group is  ``idle_wake_held``,
+      zeros" is false for a group that an               never read, and the target output   ``wake_same_slot``
+      idle tile skipped                                 grants in its slot
+B5    Parts of the specification still named  low       Lane fields of each beat tabled;    none (text)
+      the hold beat and left the lane                   wording corrected
+      layout implicit
+B6    The t8 flag toggles twice a slot at     low       The flag is set only in a slot      ``make power-top``
+      idle and drives the 64 hold gates                 with a grant
+====  ======================================  ========  ==================================  ==========================

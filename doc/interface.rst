@@ -53,7 +53,7 @@ The top's own chain j uses bit 160+j.
 2 Tile ports
 ============
 
-Every tile instance ``u_tile[k]`` (k = 0 to 7) has the ports below. All are
+Every tile instance ``u_tile_k`` (k = 0 to 7) has the ports below. All are
 timed on ``clk``. Tile k owns input and output ports 8k to 8k+7. Local port m
 of the tile is global port 8k+m.
 
@@ -90,7 +90,9 @@ Port                   Width  Dir  Function
 ==============
 
 A spine lane has 10 bits. Lane l occupies ``spine_in[10*l+9 : 10*l]``. The
-three beats of a slot use the lanes as follows.
+beats of a slot use the lanes as follows. The top forms the busy beat from
+the grant beat and the tiles' hold beats, so the tiles send a hold beat and
+receive a busy beat in its place.
 
 ============  ==================================================================
 Beat          Lane l
@@ -100,9 +102,11 @@ request       input l: bit 8 valid, bits 7:6 class, bits 5:0 requested output.
               output of tile m.
 grant         output l: bit 8 valid, bits 7:6 class, bits 5:0 granted input.
               Bit 9 of lane 8k is set when any lane of tile k holds a grant.
-hold          input l: bit 0 is set when input l holds its match. Other bits
-              are zero in ``spine_out``. On ``spine_in`` they keep the grant
-              beat's values, and a tile reads only bit 0 of this beat.
+hold          ``spine_out`` only, input l: bit 0 is set when input l holds its
+              match. Other bits are zero.
+busy          ``spine_in`` only, in place of the hold beat, output l: bit 0
+              is ``busy[l]``. Bits 9:1 keep the grant beat's values, and a
+              tile reads only bit 0 of this beat.
 mask          bits 63:0 of the owning tile's lane group carry the refusal mask
               of the visited output, one bit an input.
 ============  ==================================================================

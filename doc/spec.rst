@@ -73,8 +73,10 @@ last. If the VOQ is non-empty and the head cell is last, the tile clears
 higher class (a lower class number) also moves ``rptr[i][c]`` one past that
 output. An input refused in its own class keeps its pointer.
 
-**Busy.** At the end of the slot ``busy[o]`` is set when ``copy[o]`` is valid
-and the granted input holds. ``copy`` is this slot's grant.
+**Busy.** At the end of the slot ``busy[o]`` is set when this slot's grant
+of output o is valid and the granted input holds. ``copy[o]`` keeps that
+grant for the next slot's re-grant. ``copy`` is state of the function: a tile
+keeps the part of it that it reads (section 2.2).
 
 Every grant is accepted, because each input requests one output at most, so a
 grant is a match. The outputs show it for one cycle.
@@ -161,10 +163,12 @@ t6     tile, top  tiles capture the grant beat into ``copy``; the east grant
 t7     tile       accept: pointers, hold and ``ne`` updated; hold beat
                   loaded into the spine output register; grant ports show
                   the grant; the sweep writes the new row
-t8     top        spine column registers capture the hold beat; aged row of
-                  class 0 on the age bus
-t9     tile       ``busy`` formed from the hold beat at the spine inputs and
-                  ``copy``; aged row of class 1 on the age bus
+t8     top        ``busy`` formed from the hold beat at the tile pins and the
+                  grant beat still held in the column registers; the column
+                  registers capture it as the busy beat; aged row of class 0
+                  on the age bus
+t9     tile       tiles capture the busy beat into ``busy``; aged row of
+                  class 1 on the age bus
 =====  =========  ===========================================================
 
 After a core reset, the first cycle in which ``status_ready`` is high is
@@ -202,13 +206,44 @@ A tile's spine input register captures the request beat only with
 Every tile keeps ``copy`` in eight groups, one for each source tile's eight
 outputs, each behind its own clock gate. In t6 a group takes the grant beat
 when ``spine_grant_any`` is high and bit 9 of the source tile's first lane is
-set, and it takes zeros in the t6 after that. A group whose tile granted
-nothing is not clocked, so a tile whose inputs are idle clocks only the
-groups of the tiles that grant. Every tile's busy map stays exact, including
-tiles that no grant addresses. ``busy`` is zero whenever ``copy`` holds no
-valid grant, whatever the spine carries. The hold bits are gated into the
-busy select only in t9 of a slot in which ``busy`` loads, so the other beats
-on the spine do not toggle its 64 multiplexers.
+set, and it takes zeros in the t6 after that. A tile loads a group only while
+one of its inputs has a target (a request sent in t0 of the slot, or a held
+match), except its own group, which it always loads. A tile whose inputs are
+idle therefore clocks no group but its own, and that one only when its own
+outputs grant.
+
+``copy`` is read in two places. An input reads the lane of its target output
+in t7. Its target is set in t0 and stays until the next t0, so the tile had a
+target in t6 of the same slot. The target output grants in that slot, since
+it either re-grants its held input or has at least this request, so its
+group was loaded in t6. The grant arbiters read the tile's own group when
+their output is busy, and that group is loaded at every grant of the tile. A
+group that a tile skipped while its inputs were idle can hold an old grant,
+which is never read. It takes the beat or zeros at the first t6 with a
+target. The zero load that follows a grant is not needed for the reads
+above, and it keeps the copy equal to this slot's grants in every slot with
+a target.
+
+The top forms ``busy`` once for all tiles in t8. Its column registers still
+hold the grant beat then, because the grant beat of t5 is the last beat that
+they captured. For each output o, ``busy[o]`` is the grant valid bit of lane
+o and the hold bit, at the tile pins, of the input that lane o names. The
+hold bits are gated with a flag that is high only in t8 of a slot with a
+grant, before they fan out to the 64 selects, so the other beats do not
+toggle them. The busy beat is loaded into bit 0 of each lane, and the tiles
+capture it at the end of t9 into ``busy``.
+
+A tile keeps ``busy`` in eight groups of eight outputs, one for each source
+tile. A group can be set only when its tile granted in the slot, which the
+beat flags show in t6. The tile registers these flags in t6, and in t8 it
+registers the enable of each group: the group's flag, or any bit of the group
+that is set and must clear. The flags are clocked in t6 of a slot with a
+grant anywhere, and a group only when it is set or must clear, so a tile
+clocks none of these registers at idle.
+
+The lane fields of each beat are given in Interface, section 3. The t8
+select reads bits 5:0 of each grant lane, bit 0 included, in the cycle whose
+end overwrites bit 0 with the busy beat.
 
 Each of the top's four column registers serves two tiles, and each tile's
 half captures a beat on its own: when the beat holds anything for that tile,
@@ -216,10 +251,12 @@ and at the next beat after one that did, which loads zeros. The column that
 the owning tile's mask passes through captures it in both halves, and
 captures the next beat too. A half that captures nothing therefore holds
 zeros, and the spine shows the current beat, lane for lane. The one
-exception is the hold beat, which loads bit 0 of each lane only, so bits 9:1
-keep the grant beat through t9 and change once a slot less. The flags are
-read at the tile pins: bit 9 of a tile's lanes in the request beat, bit 9 of
-its first lane in the grant beat, and bit 0 of its lanes in the hold beat.
+exception is the busy beat, which loads bit 0 of each lane only, so bits 9:1
+keep the grant beat through t9 and change once a slot less. A tile's half
+takes the busy beat when it took a grant beat in t5, which is the only case
+in which a busy bit of its outputs can be set, and takes the next beat after
+it too. The flags are read at the tile pins: bit 9 of a tile's lanes in the
+request beat and bit 9 of its first lane in the grant beat.
 
 The east grant registers are gated by groups of eight outputs in the same
 way: a group loads a grant beat that holds a grant for it, and the next
@@ -294,8 +331,9 @@ spine from the west-edge status registers, and about 350 um from a column
 register to the farthest tile). Buffered on M4 and M6, such a wire takes
 about 250 to 300 ps at the slow corner, and the launching register about
 50 ps more. The budgets below leave the tile about 370 ps after a 550 ps
-input delay, enough for the status decode into the VOQ gates and for the
-64:1 busy select of t9.
+input delay, enough for the status decode into the VOQ gates. The 64:1 busy
+select lies in the top, between the tiles' hold bits and the column
+registers, and the top's flat timing covers it.
 
 =======================================  ==========  =========================
 Ports                                    Delay (ps)  Reason
@@ -309,8 +347,9 @@ Ports                                    Delay (ps)  Reason
 ``reset`` input                          750         registered again inside
                                                      the tile
 ``tile_id`` input                        0           tied in the top
-``spine_out`` output                     550         to the column register of
-                                                     its own column
+``spine_out`` output                     550         to the column registers,
+                                                     through the busy select
+                                                     for bit 0
 =======================================  ==========  =========================
 
 The minimum input and output delays are zero, so hold is met inside the
