@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // busy_map.v
-// Grant copy and busy outputs from the hold beat
+// Grant copy and busy register of the tile
 // ----------------------------------------------------------------------------
 
 module busy_map (
@@ -11,6 +11,7 @@ module busy_map (
     input  wire [8:0]    phase,
     input  wire [639:0]  spine_in,
     input  wire          spine_grant_any,
+    input  wire          target_any,
 
     output wire [575:0]  grant_copy,
     output reg  [63:0]   busy,
@@ -20,11 +21,7 @@ module busy_map (
 );
 
     reg  [7:0]   group_live;
-    wire         copy_any;
-    reg          busy_enable;
-    wire         busy_clk;
-    wire [63:0]  hold_bits;
-    wire [63:0]  busy_next;
+    wire [63:0]  busy_in;
 
     genvar g;
     genvar l;
@@ -36,18 +33,25 @@ module busy_map (
     // The copy is kept in eight groups, one a source tile, each with its own
     // gate. A group is loaded when its tile's beat flag shows a grant, and
     // once more with zeros after that, so that no old grant outlives its
-    // slot. Groups without grants are not clocked.
+    // slot. Only the tile's own group is loaded while no input has a target:
+    // the others are read only in t7 of a slot whose t0 set a target, and
+    // the first t6 with a target loads every group that has a grant or a
+    // left-over one.
     generate
         for (g = 0; g < 8; g = g + 1) begin : copy_group
+            localparam [2:0] GROUP = g;
+
             wire        group_grant;
             wire        group_clk;
+            wire        group_read;
             reg  [71:0] group_copy;
 
             assign group_grant = spine_grant_any & spine_in[80*g+9];
+            assign group_read  = target_any | (tile_id == GROUP);
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((phase[6] & (group_grant | group_live[g])) | reset),
+                .enable      ((phase[6] & group_read & (group_grant | group_live[g])) | reset),
                 .test_enable (scan_en),
                 .gated_clk   (group_clk)
             );
@@ -74,47 +78,84 @@ module busy_map (
         end
     endgenerate
 
-    assign copy_any   = |group_live;
     assign local_copy = grant_copy[72*tile_id +: 72];
 
     // ------------------------------------------------------------------------
-    // Busy outputs, t9
+    // Busy, t9
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
-        if (reset) begin
-            busy_enable <= 1'b0;
-        end else begin
-            busy_enable <= phase[8] & (copy_any | (|busy));
-        end
-    end
+    reg  [7:0]  grant_seen;
+    reg  [7:0]  busy_enable;
+    wire        seen_clk;
+    wire [7:0]  group_grants;
 
-    // The hold bits come straight from the spine pins and are isolated
-    // outside the cycle in which busy loads, so that the other beats do not
-    // toggle the 64 mux trees. The select of each mux is the copy, settled
-    // since t6, so only the data legs are late.
+    // The top forms busy in t8 and sends it on bit 0 of each lane. A group
+    // of eight outputs can be busy only when its tile granted in this slot,
+    // which the beat flags show in t6.
     generate
         for (l = 0; l < 64; l = l + 1) begin : output_port
-            assign hold_bits[l] = spine_in[10*l] & busy_enable;
-            assign busy_next[l] = grant_copy[9*l+8] & hold_bits[grant_copy[9*l +: 6]];
+            assign busy_in[l] = spine_in[10*l];
+        end
+        for (g = 0; g < 8; g = g + 1) begin : group_flag
+            assign group_grants[g] = spine_grant_any & spine_in[80*g+9];
         end
     endgenerate
 
-    clock_gate u_busy_gate (
+    clock_gate u_seen_gate (
         .clk         (clk),
-        .enable      (busy_enable | reset),
+        .enable      ((phase[6] & (spine_grant_any | (|grant_seen))) | reset),
         .test_enable (scan_en),
-        .gated_clk   (busy_clk)
+        .gated_clk   (seen_clk)
     );
 
-    // The gate opens only in t9 and in reset, so busy_next needs no phase
-    always @(posedge busy_clk) begin
+    always @(posedge seen_clk) begin
         if (reset) begin
-            busy <= 64'd0;
+            grant_seen <= 8'd0;
         end else begin
-            busy <= busy_next;
+            grant_seen <= group_grants;
         end
     end
+
+    // The enables are registered in t8 behind a gate of their own, which
+    // stays shut at idle
+    wire enable_clk;
+
+    clock_gate u_enable_gate (
+        .clk         (clk),
+        .enable      ((phase[8] & ((|grant_seen) | (|busy))) | (|busy_enable) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (enable_clk)
+    );
+
+    // A group loads when its tile granted, or to clear its own bits
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : busy_group
+            wire busy_clk;
+
+            always @(posedge enable_clk) begin
+                if (reset) begin
+                    busy_enable[g] <= 1'b0;
+                end else begin
+                    busy_enable[g] <= phase[8] & (grant_seen[g] | (|busy[8*g +: 8]));
+                end
+            end
+
+            clock_gate u_busy_gate (
+                .clk         (clk),
+                .enable      (busy_enable[g] | reset),
+                .test_enable (scan_en),
+                .gated_clk   (busy_clk)
+            );
+
+            always @(posedge busy_clk) begin
+                if (reset) begin
+                    busy[8*g +: 8] <= 8'd0;
+                end else begin
+                    busy[8*g +: 8] <= busy_in[8*g +: 8];
+                end
+            end
+        end
+    endgenerate
 
     assign local_busy     = busy[8*tile_id +: 8];
     assign busy_local_any = |local_busy;

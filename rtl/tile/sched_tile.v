@@ -258,6 +258,7 @@ module sched_tile #(
         .phase           (phase),
         .spine_in        (spine_in),
         .spine_grant_any (spine_grant_any),
+        .target_any      (|target_valid),
         .grant_copy      (grant_copy),
         .busy            (busy),
         .local_busy      (local_busy),

@@ -64,27 +64,23 @@ module spine #(
     wire [7:0] hit_bits;
     wire [7:0] grant_bits;
     wire [7:0] request_bits;
-    wire [7:0] hold_bits;
     wire       any_hit;
     wire       any_grant;
 
     // Tile m is hit when bit 9 of lane 8k+m is set for any k. A tile's
     // request beat holds a request exactly when one of its own flag bits is
-    // set, and its hold beat when one of its bits 0 is.
+    // set.
     generate
         for (m = 0; m < 8; m = m + 1) begin : tile_flag
             wire [7:0] hit_column;
             wire [7:0] request_row;
-            wire [7:0] hold_row;
             for (k = 0; k < 8; k = k + 1) begin : source
                 assign hit_column[k] = tile_lanes[10*(8*k+m)+9];
                 assign request_row[k] = tile_lanes[10*(8*m+k)+9];
-                assign hold_row[k]    = tile_lanes[10*(8*m+k)];
             end
             assign hit_bits[m]     = |hit_column;
             assign grant_bits[m]   = tile_lanes[10*(8*m)+9];
             assign request_bits[m] = |request_row;
-            assign hold_bits[m]    = |hold_row;
         end
     endgenerate
 
@@ -119,6 +115,36 @@ module spine #(
     end
 
     // ------------------------------------------------------------------------
+    // Busy select, t8
+    // ------------------------------------------------------------------------
+
+    reg         granted;
+    reg         busy_phase;
+    wire [63:0] hold_pins;
+    wire [63:0] busy_lanes;
+
+    // High in t8 of a slot with a grant, since only then can busy be set
+    always @(posedge clk) begin
+        if (reset) begin
+            granted    <= 1'b0;
+            busy_phase <= 1'b0;
+        end else begin
+            granted    <= grant_any;
+            busy_phase <= granted;
+        end
+    end
+
+    // The hold bits are isolated outside t8, because the other beats use
+    // bit 0 of every lane and would toggle all 64 selects across the die.
+    // The selects read the grant beat, which the columns hold from t6 to t8.
+    generate
+        for (k = 0; k < 64; k = k + 1) begin : busy_output
+            assign hold_pins[k]  = tile_lanes[10*k] & busy_phase;
+            assign busy_lanes[k] = spine_bus[10*k+8] & hold_pins[spine_bus[10*k +: 6]];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Column registers
     // ------------------------------------------------------------------------
 
@@ -132,8 +158,7 @@ module spine #(
     // Beat content of each tile, from the flag bits at the tile pins. These
     // enables are not registered ahead like the others.
     assign beat_bits = ({8{in_t1}} & request_bits) |
-                       ({8{in_t5}} & grant_bits)   |
-                       ({8{in_t8}} & hold_bits);
+                       ({8{in_t5}} & grant_bits);
 
     assign mask_capture = visit_valid & in_mask_phase;
     assign any_beat     = in_t1 | in_t5 | in_t8;
@@ -142,7 +167,8 @@ module spine #(
     // tile, and the next beat after one that did, so that no old lane stays
     // on the bus. Only the owning column takes a mask. A half that takes
     // nothing holds zeros, so the bus shows the current beat, except bits
-    // 9:1 in t9 (see spine_column).
+    // 9:1 in t9 (see spine_column). The busy beat has no flag: a half takes
+    // it when it took a grant beat.
     generate
         for (k = 0; k < 4; k = k + 1) begin : column_select
             localparam [1:0] COLUMN = k;
@@ -161,6 +187,7 @@ module spine #(
         .beat      ({tile_beat[4], tile_beat[0]}),
         .hold_beat ({2{in_t8}}),
         .content   ({tile_content[4], tile_content[0]}),
+        .busy_in   ({busy_lanes[8*4 +: 8], busy_lanes[8*0 +: 8]}),
         .lanes_in  ({tile_lanes[80*4 +: 80], tile_lanes[80*0 +: 80]}),
         .lanes_out ({spine_bus[80*4 +: 80], spine_bus[80*0 +: 80]})
     );
@@ -172,6 +199,7 @@ module spine #(
         .beat      ({tile_beat[5], tile_beat[1]}),
         .hold_beat ({2{in_t8}}),
         .content   ({tile_content[5], tile_content[1]}),
+        .busy_in   ({busy_lanes[8*5 +: 8], busy_lanes[8*1 +: 8]}),
         .lanes_in  ({tile_lanes[80*5 +: 80], tile_lanes[80*1 +: 80]}),
         .lanes_out ({spine_bus[80*5 +: 80], spine_bus[80*1 +: 80]})
     );
@@ -183,6 +211,7 @@ module spine #(
         .beat      ({tile_beat[6], tile_beat[2]}),
         .hold_beat ({2{in_t8}}),
         .content   ({tile_content[6], tile_content[2]}),
+        .busy_in   ({busy_lanes[8*6 +: 8], busy_lanes[8*2 +: 8]}),
         .lanes_in  ({tile_lanes[80*6 +: 80], tile_lanes[80*2 +: 80]}),
         .lanes_out ({spine_bus[80*6 +: 80], spine_bus[80*2 +: 80]})
     );
@@ -194,6 +223,7 @@ module spine #(
         .beat      ({tile_beat[7], tile_beat[3]}),
         .hold_beat ({2{in_t8}}),
         .content   ({tile_content[7], tile_content[3]}),
+        .busy_in   ({busy_lanes[8*7 +: 8], busy_lanes[8*3 +: 8]}),
         .lanes_in  ({tile_lanes[80*7 +: 80], tile_lanes[80*3 +: 80]}),
         .lanes_out ({spine_bus[80*7 +: 80], spine_bus[80*3 +: 80]})
     );

@@ -10,6 +10,7 @@ module spine_column (
     input  wire [1:0]   beat,
     input  wire [1:0]   hold_beat,
     input  wire [1:0]   content,
+    input  wire [15:0]  busy_in,
     input  wire [159:0] lanes_in,
     output wire [159:0] lanes_out
 );
@@ -30,9 +31,11 @@ module spine_column (
     );
 
     // Each tile's half has two gates: one for bit 0 of its lanes, which
-    // carries the hold beat, and one for bits 9:1. The hold beat leaves
+    // carries the busy beat, and one for bits 9:1. The busy beat leaves
     // bits 9:1 as the grant beat left them, since no tile reads them in t9,
-    // and so they change once a beat less.
+    // and so they change once a beat less. A half takes the busy beat only
+    // when it holds a grant beat, which low_live shows then, and stays live
+    // for the next beat.
     generate
         for (t = 0; t < 2; t = t + 1) begin : half
             wire       low_clk;
@@ -63,7 +66,7 @@ module spine_column (
                     if (reset) begin
                         low_bits[l] <= 1'b0;
                     end else begin
-                        low_bits[l] <= lanes_in[80*t+10*l];
+                        low_bits[l] <= hold_beat[t] ? busy_in[8*t+l] : lanes_in[80*t+10*l];
                     end
                 end
 
@@ -83,7 +86,7 @@ module spine_column (
                 if (reset) begin
                     low_live <= 1'b0;
                 end else begin
-                    low_live <= content[t];
+                    low_live <= content[t] | (hold_beat[t] & low_live);
                 end
             end
 
