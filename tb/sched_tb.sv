@@ -313,6 +313,14 @@ module sched_tb;
   int         last_grant_cycle;
   int         longest_grant_gap;
 
+  // Directed checks: grants at the ports and inputs with a target, by slot
+  // since the last core reset, and pairs that must not be granted
+  int         port_grant   [int];
+  bit [63:0]  input_target [int];
+  bit [63:0]  forbidden    [PORTS];
+  int         regrants_of_tile [8];
+  bit         link_drops_cells;
+
   // ==========================================================================
   // AXI master state
   // ==========================================================================
@@ -379,6 +387,8 @@ module sched_tb;
     model = new(classes, age_limit_register);
     models.delete();
     models.push_back(model);
+    port_grant.delete();
+    input_target.delete();
   endfunction
 
   function automatic int current_slot();
@@ -537,6 +547,13 @@ module sched_tb;
 
   // Forget the scheduler's side after a core reset; cells stay queued
   function automatic void link_cut();
+    if (link_drops_cells)
+      for (int i = 0; i < port_count; i++)
+        for (int c = 0; c < class_slots; c++)
+          for (int o = 0; o < port_count; o++) begin
+            head_left[i][c][o]     = 0;
+            backlog_count[i][c][o] = 0;
+          end
     for (int p = 0; p < port_count; p++) begin
       update_count[p] = 0;
       in_flight[p]    = 0;
@@ -879,6 +896,30 @@ module sched_tb;
     end
   endfunction
 
+  // Grants shown in this slot, for the directed checks
+  function automatic void record_grants();
+    int slot_now;
+    slot_now = models[0].slot;
+    for (int o = 0; o < port_count; o++)
+      if (grant_valid[o] === 1'b1) begin
+        int i;
+        i = grant_input[6*o +: 6];
+        port_grant[slot_now * PORTS + o] = i;
+        if (forbidden[o][i])
+          fail($sformatf("output %0d granted input %0d, a pair held before the core reset", o, i));
+        if (models[0].busy[o])
+          regrants_of_tile[o / 8] = regrants_of_tile[o / 8] + 1;
+      end
+  endfunction
+
+  // Inputs that sent a request in t0 of this slot or hold their match in it
+  function automatic void record_targets();
+    bit [63:0] targets;
+    for (int i = 0; i < port_count; i++)
+      targets[i] = models[0].request_valid[i] || models[0].hold[i];
+    input_target[models[0].slot] = targets;
+  endfunction
+
   // ==========================================================================
   // Per-cycle checks of the core side
   // ==========================================================================
@@ -962,6 +1003,8 @@ module sched_tb;
 
     compare_grants(0);
     check_grant_fields(0);
+    if (models[0].phase == 7)
+      record_grants();
     if (models[0].phase == 7 && !link_early)
       link_grants(grant_valid, grant_class, grant_input, cycle_count, models[0].slot);
     if (models[0].phase == 6 && link_early)
@@ -970,6 +1013,8 @@ module sched_tb;
       echo_updates();
 
     step_models();
+    if (models[0].phase == 1)
+      record_targets();
 
     if (models[0].phase == 0) begin
       fork_sram_test();
@@ -1498,8 +1543,8 @@ module sched_tb;
         fail("no model left at the end of the run");
       if (errors != 0)
         fail("errors were reported");
-      $display("Run %s: %0d cycles, %0d grants, %0d cells, %0d to aged inputs, %0d core resets",
-               test_name, cycle_count, grants_seen, cells_sent, models[0].aged_grants, resets_seen);
+      $display("Run %s: %0d cycles, %0d grants, %0d cells, %0d to aged inputs, %0d core resets, %0d classes",
+               test_name, cycle_count, grants_seen, cells_sent, models[0].aged_grants, resets_seen, classes);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -2862,6 +2907,588 @@ module sched_tb;
       check_counters();
     endtask
 
+    // ==========================================================================
+    // Directed checks
+    // ==========================================================================
+
+    task wait_slot_phase(int slot, int phase);
+      wait_running();
+      if (current_slot() > slot || (current_slot() == slot && models[0].phase > phase))
+        fail($sformatf("bench: slot %0d phase %0d has already passed", slot, phase));
+      while (!(core_state == CORE_RUNNING && models[0].slot == slot && models[0].phase == phase))
+        @(negedge clk);
+    endtask
+
+    task wait_grants_of(int slot);
+      while (!(core_state == CORE_RUNNING &&
+               (models[0].slot > slot || (models[0].slot == slot && models[0].phase > 7))))
+        @(negedge clk);
+    endtask
+
+    // Input shown at output o in the slot, or -1
+    function int shown_grant(int o, int slot);
+      if (!port_grant.exists(slot * PORTS + o))
+        return -1;
+      return port_grant[slot * PORTS + o];
+    endfunction
+
+    // Inputs shown at output o in the slots from first_slot on, -1 for none
+    task expect_grants(int o, int first_slot, int inputs [$]);
+      wait_grants_of(first_slot + inputs.size() - 1);
+      foreach (inputs[k])
+        if (shown_grant(o, first_slot + k) != inputs[k])
+          fail($sformatf("output %0d showed input %0d in slot %0d, expected %0d (-1 is none)",
+                         o, shown_grant(o, first_slot + k), first_slot + k, inputs[k]));
+    endtask
+
+    // A scenario that the traffic did not set up is a bench fault
+    task require_no_target(bit [63:0] inputs, int first_slot, int last_slot, string what);
+      wait_grants_of(last_slot);
+      for (int s = first_slot; s <= last_slot; s++)
+        if (!input_target.exists(s) || (input_target[s] & inputs) != 0)
+          fail($sformatf("bench: %s had a target in slot %0d (inputs %h)", what, s,
+                         input_target.exists(s) ? input_target[s] & inputs : '1));
+    endtask
+
+    function bit [63:0] tile_inputs(int tile);
+      return 64'hFF << (8 * tile);
+    endfunction
+
+    // First slot whose request sees an update at the ports in this phase
+    function int seen_from(int slot, int phase);
+      return slot + (phase <= 8 ? 1 : 2);
+    endfunction
+
+    // New packets whose updates are at the ports in the given cycle
+    task send_packets_at(int inputs [$], int outputs [$], int lengths [$], int slot, int phase);
+      if (phase == 0)
+        wait_slot_phase(slot - 1, SLOT_CYCLES - 1);
+      else
+        wait_slot_phase(slot, phase - 1);
+      foreach (inputs[k])
+        void'(add_packet(inputs[k], 0, outputs[k], lengths[k]));
+      @(negedge clk);
+      foreach (inputs[k]) begin
+        int i;
+        i = inputs[k];
+        if (status_valid[i] !== 1'b1 || status_voq[6*i +: 6] !== 6'(outputs[k]) ||
+            status_class[2*i +: 2] !== 2'd0 || status_set[i] !== 1'b1 ||
+            status_last[i] !== (lengths[k] == 1) || models[0].slot != slot || models[0].phase != phase)
+          fail($sformatf("bench: update of input %0d for output %0d not at the ports in slot %0d phase %0d",
+                         i, outputs[k], slot, phase));
+      end
+    endtask
+
+    function void forbid_pair(int i, int o, bit value);
+      forbidden[o][i] = value;
+    endfunction
+
+    // ==========================================================================
+    // Run: idle_wake_held
+    // ==========================================================================
+
+    // Inputs of idle tiles report their first VOQ, to output o, while an
+    // input of another tile holds o. The updates reach the ports from_last
+    // slots before the slot of the last cell, in the given phase. Output o is
+    // busy until that cell, so the wakers send no request and their tiles
+    // stay idle. After it the wakers win o one a slot, in round-robin order
+    // from the holder. The first waker may also report an output above o in
+    // the next cycle: it wins that output at once, and would lose it to a
+    // request at the busy o.
+    task wake_while_held(int holder, int o, int length, int wakers [$], int from_last, int phase,
+                         int other = -1);
+      int        first;
+      int        last;
+      int        wake_slot;
+      int        first_served;
+      int        other_slot;
+      int        expected [$];
+      int        outputs  [$];
+      int        lengths  [$];
+      int        order    [$];
+      bit [63:0] waking;
+      bit        owner_apart;
+
+      wait_phase(1);
+      void'(add_packet(holder, 0, o, length));
+      first     = current_slot() + 1;
+      last      = first + length - 1;
+      wake_slot = last - from_last;
+      if (wake_slot < first)
+        fail("bench: wake-up before the hold");
+
+      foreach (wakers[k]) begin
+        outputs.push_back(o);
+        lengths.push_back(1);
+      end
+      send_packets_at(wakers, outputs, lengths, wake_slot, phase);
+      other_slot = -1;
+      if (other >= 0) begin
+        int rptr;
+        rptr = models[0].rptr[wakers[0]][0];
+        if ((o - rptr + PORTS) % PORTS > (other - rptr + PORTS) % PORTS)
+          fail("bench: the other output comes before o at the waker's pointer");
+        void'(add_packet(wakers[0], 0, other, 1));
+        other_slot = phase < 8 ? wake_slot + 1 : wake_slot + 2;
+        if (other_slot > last)
+          fail("bench: the other output is reported after the hold");
+      end
+
+      first_served = seen_from(wake_slot, phase);
+      if (first_served <= last)
+        first_served = last + 1;
+      for (int s = first; s <= last; s++)
+        expected.push_back(holder);
+      for (int s = last + 1; s < first_served; s++)
+        expected.push_back(-1);
+      order = wakers;
+      order_after(holder, order);
+      foreach (order[k])
+        expected.push_back(order[k]);
+      expected.push_back(-1);
+      expect_grants(o, first, expected);
+      if (other >= 0)
+        expect_grants(other, other_slot, '{wakers[0], -1});
+
+      // Scenario
+      waking      = '0;
+      owner_apart = o / 8 != holder / 8;
+      foreach (wakers[k]) begin
+        waking = waking | tile_inputs(wakers[k] / 8);
+        if (o / 8 == wakers[k] / 8)
+          owner_apart = 0;
+      end
+      require_no_target(waking, first, (other >= 0 ? other_slot : first_served) - 1, "a waking tile");
+      if (owner_apart)
+        require_no_target(tile_inputs(o / 8), first, last + wakers.size(), "the owner of the held output");
+      drain();
+    endtask
+
+    task run_idle_wake_held();
+      cycle_limit = 30000;
+      set_link(1, 1, 1, 1);
+
+      // Holder in tile 1, output in tile 4, wakers in tiles 6 and 7
+      wake_while_held(12, 34, 8, '{50}, 6, 2);
+      wake_while_held(12, 34, 8, '{51}, 4, 5, 63);
+      wake_while_held(12, 34, 8, '{52}, 1, 8);
+      wake_while_held(12, 34, 8, '{53}, 0, 7);
+      wake_while_held(12, 34, 8, '{54}, 0, 8);
+      wake_while_held(12, 34, 8, '{55}, 0, 9);
+      wake_while_held(12, 34, 3, '{49}, 1, 7, 40);
+      wake_while_held(12, 34, 8, '{48, 60, 57}, 2, 8);
+
+      // Output in the waker's own tile, and holder and output in one tile
+      wake_while_held(20, 49, 6, '{52}, 3, 8, 62);
+      wake_while_held(36, 37, 5, '{2}, 2, 8);
+
+      // Tiles and timing at random
+      for (int round = 0; round < 12; round++) begin
+        int tiles [$];
+        int holder;
+        int o;
+        int waker;
+        int length;
+        int from_last;
+        int phase;
+        while (tiles.size() < 3) begin
+          int tile;
+          bit taken;
+          tile  = random_range(0, 7);
+          taken = 0;
+          foreach (tiles[k])
+            if (tiles[k] == tile)
+              taken = 1;
+          if (!taken)
+            tiles.push_back(tile);
+        end
+        holder    = 8 * tiles[0] + random_range(0, 7);
+        o         = 8 * tiles[1] + random_range(0, 7);
+        waker     = 8 * tiles[2] + random_range(0, 7);
+        length    = random_range(2, 10);
+        from_last = random_range(0, length - 1);
+        phase     = random_range(0, 9);
+        wake_while_held(holder, o, length, '{waker}, from_last, phase);
+      end
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: wake_same_slot
+    // ==========================================================================
+
+    // Output o is granted in slot S-1 to the earlier input, of another tile,
+    // for a one-cell packet. An input of an idle tile reports a VOQ to o at
+    // the ports in the given phase of S-1, and a rival may report one in the
+    // same cycle. Up to t8 the request of slot S sees the update. The waker
+    // then wins o at its turn and holds it for its packet, or takes the
+    // one-cell packet and leaves. With prime set the waker was granted o a
+    // few slots before and its tile has been idle since, so the tile's copy
+    // of the owner's group may still name it.
+    task wake_after_grant(int earlier, int o, int waker, int length, int phase, int rival = -1,
+                          bit prime = 1);
+      int start;
+      int request;
+      int expected [$];
+      int inputs   [$];
+      int outputs  [$];
+      int lengths  [$];
+
+      if (prime) begin
+        wait_phase(1);
+        void'(add_packet(waker, 0, o, 1));
+        expect_grants(o, current_slot() + 1, '{waker});
+        wait_slots(3);
+      end
+
+      wait_phase(1);
+      void'(add_packet(earlier, 0, o, 1));
+      start = current_slot() + 2;
+      inputs.push_back(waker);
+      outputs.push_back(o);
+      lengths.push_back(length);
+      if (rival >= 0) begin
+        inputs.push_back(rival);
+        outputs.push_back(o);
+        lengths.push_back(1);
+      end
+      send_packets_at(inputs, outputs, lengths, start - 1, phase);
+      request = seen_from(start - 1, phase);
+
+      expected.push_back(earlier);
+      if (request > start)
+        expected.push_back(-1);
+      if (rival >= 0 && distance_after(earlier, rival) < distance_after(earlier, waker))
+        expected.push_back(rival);
+      for (int k = 0; k < length; k++)
+        expected.push_back(waker);
+      if (rival >= 0 && distance_after(earlier, rival) > distance_after(earlier, waker))
+        expected.push_back(rival);
+      expected.push_back(-1);
+      expect_grants(o, start - 1, expected);
+      require_no_target(tile_inputs(waker / 8), start - 3, request - 1, "the waking tile");
+      drain();
+    endtask
+
+    task run_wake_same_slot();
+      cycle_limit = 20000;
+      set_link(1, 1, 1, 1);
+
+      // Earlier input in tile 1, output in tile 3, wakers in tile 5
+      wake_after_grant(10, 26, 47, 3, 8, -1, 0);
+      wake_after_grant(10, 26, 41, 3, 8);
+      wake_after_grant(10, 26, 42, 1, 8);
+      wake_after_grant(10, 26, 43, 3, 7);
+      wake_after_grant(10, 26, 44, 3, 9);
+      wake_after_grant(10, 26, 40, 4, 0);
+
+      // A rival of tile 2 or of the owner's tile wins first
+      wake_after_grant(10, 26, 45, 3, 8, 20);
+      wake_after_grant(10, 26, 46, 2, 8, 30);
+      wake_after_grant(10, 26, 41, 1, 7, 20);
+
+      // Output in the waker's own tile, and a rival that loses
+      wake_after_grant(10, 45, 41, 3, 8);
+      wake_after_grant(58, 3, 17, 4, 8, 60);
+      wake_after_grant(10, 3, 17, 4, 8, 30);
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: last_cell_idle_tile
+    // ==========================================================================
+
+    // The holder's seven neighbours are idle and o lies in another tile.
+    // Waiters of other tiles report o while it is held, so they send no
+    // request. The pair releases after the last cell, or after the slot in
+    // which the link layer clears the held VOQ (cut_slot, counted from the
+    // first grant, at least 1), and the waiters win o from the next slot on.
+    // The holder may have a next packet for another output, which it wins in
+    // that slot.
+    task last_cell_release(int holder, int o, int length, int waiters [$], int last_delay,
+                           int cut_slot = -1, int next_output = -1);
+      int        first;
+      int        last;
+      int        expected [$];
+      int        order    [$];
+      bit [63:0] neighbours;
+
+      set_link(1, 1, last_delay, last_delay);
+      wait_phase(1);
+      void'(add_packet(holder, 0, o, length));
+      first = current_slot() + 1;
+      last  = cut_slot >= 0 ? first + cut_slot : first + length - 1;
+
+      wait_slot_phase(first + 1, 1);
+      foreach (waiters[k])
+        void'(add_packet(waiters[k], 0, o, 1));
+      if (next_output >= 0)
+        void'(add_packet(holder, 0, next_output, 1));
+      if (cut_slot >= 0) begin
+        wait_slot_phase(first + cut_slot, 1);
+        flush_voq(holder, 0, o);
+      end
+
+      for (int s = first; s <= last; s++)
+        expected.push_back(holder);
+      order = waiters;
+      order_after(holder, order);
+      foreach (order[k])
+        expected.push_back(order[k]);
+      expected.push_back(-1);
+      expect_grants(o, first, expected);
+      if (next_output >= 0)
+        expect_grants(next_output, last + 1, '{holder, -1});
+
+      // Scenario
+      neighbours = tile_inputs(holder / 8);
+      neighbours[holder] = 0;
+      require_no_target(neighbours, first, last + 1, "a neighbour of the holder");
+      foreach (waiters[k])
+        require_no_target(tile_inputs(waiters[k] / 8), first, last, "a waiting tile");
+      drain();
+      set_link(1, 1, 1, 1);
+    endtask
+
+    task run_last_cell_idle_tile();
+      cycle_limit = 20000;
+
+      // Holder in tile 2, output in tile 5, waiters in tiles 7 and 0
+      last_cell_release(19, 44, 6, '{57}, 1);
+      last_cell_release(19, 44, 6, '{58}, LAST_WINDOW);
+      last_cell_release(19, 44, 2, '{59}, 1);
+      last_cell_release(19, 44, 2, '{59}, LAST_WINDOW);
+      last_cell_release(19, 44, 12, '{60}, 1, 4);
+      last_cell_release(19, 44, 12, '{60}, 1, 1);
+      last_cell_release(19, 44, 5, '{61, 3}, 1);
+      last_cell_release(19, 44, 6, '{62}, 1, -1, 45);
+
+      // Other tiles
+      last_cell_release(9, 30, 4, '{52}, LAST_WINDOW);
+      last_cell_release(40, 0, 3, '{27}, 1);
+      last_cell_release(63, 7, 5, '{32, 24}, 1);
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: reset_mid_packet
+    // ==========================================================================
+
+    // Inputs of tiles 0, 1 and 3 hold outputs of tiles 4, 5 and 6, whose
+    // inputs only wait for them, and tiles 2 and 7 hold nothing. The core
+    // reset starts in the cycle after the given phase. With drop set the link
+    // layer discards its cells at the reset: no grant may appear until new
+    // packets are reported, and no pre-reset pair is granted again. Without
+    // it the link layer reports the rest of each packet again. Traffic then
+    // resumes over the same inputs and outputs in other pairs.
+    task reset_held(int reset_phase, bit drop, real edge_ns);
+      int holders [$];
+      int held    [$];
+      int start;
+      int waited;
+      bit all_held;
+
+      holders = '{2, 9, 27, 28};
+      held    = '{33, 42, 52, 38};
+      start   = current_slot();
+      foreach (holders[k])
+        void'(add_packet(holders[k], 0, held[k], 40));
+      void'(add_packet(37, 0, 33, 1));
+      void'(add_packet(46, 0, 42, 1));
+      void'(add_packet(5, 0, 12, 3));
+      waited = 0;
+      do begin
+        wait_slots(1);
+        waited   = waited + 1;
+        all_held = 1;
+        foreach (holders[k])
+          if (!(models[0].hold[holders[k]] && models[0].busy[held[k]] &&
+                models[0].copy_input[held[k]] == holders[k]))
+            all_held = 0;
+        if (waited > 12)
+          fail("bench: the pairs did not all hold");
+      end while (!all_held);
+      wait_slots(2);
+      require_no_target(tile_inputs(2) | tile_inputs(7), start + 1, current_slot() - 1,
+                        "tile 2 or 7");
+
+      link_drops_cells = drop;
+      wait_phase(reset_phase);
+      pulse_core_reset(CORE_RESET_CYCLES, edge_ns);
+      wait_running();
+      link_drops_cells = 0;
+      if (drop) begin
+        foreach (holders[k])
+          forbid_pair(holders[k], held[k], 1);
+        wait_slots(3);
+        if (port_grant.size() != 0)
+          fail("grant after the core reset before any status update");
+      end
+
+      // Same inputs and outputs, other pairs
+      foreach (holders[k])
+        void'(add_packet(holders[k], 0, held[(k + 1) % holders.size()], 4));
+      void'(add_packet(17, 0, 33, 3));
+      void'(add_packet(58, 0, 42, 2));
+      void'(add_packet(37, 0, 20, 3));
+      void'(add_packet(46, 0, 60, 2));
+      void'(add_packet(53, 0, 52, 1));
+      void'(add_packet(61, 0, 38, 5));
+      void'(add_packet(22, 0, 9, 2));
+      wait_slots(12);
+      drain();
+      foreach (holders[k])
+        forbid_pair(holders[k], held[k], 0);
+    endtask
+
+    task run_reset_mid_packet();
+      cycle_limit = 30000;
+      set_link(1, 1, 1, 1);
+      for (int phase = 0; phase < SLOT_CYCLES; phase++)
+        reset_held(phase, 1, 0.3);
+      reset_held(6, 1, period_ns - 0.005);
+      reset_held(2, 1, 0.005);
+      reset_held(4, 0, 0.3);
+      reset_held(8, 0, 0.3);
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: visit_idle_output
+    // ==========================================================================
+
+    // Six inputs in cyclic order first, second, third, fourth, late and
+    // waiter meet at output o, whose tile has idle inputs. The waiter is
+    // refused in the two slots before the visit V of o and is not granted
+    // before V, so it is aged from V on and wins V+1 over the late input,
+    // which the pointer favours. Age limit 1.
+    task visit_refused(int o, int members [$]);
+      int v;
+      v = visit_from(o, current_slot() + 8);
+      arrive(members[0], 0, o, 1, v - 4);
+      arrive(members[1], 0, o, 1, v - 3);
+      arrive(members[5], 0, o, 1, v - 3);
+      arrive(members[2], 0, o, 1, v - 2);
+      arrive(members[3], 0, o, 1, v - 1);
+      arrive(members[4], 0, o, 1, v);
+      expect_grants(o, v - 3, '{members[0], members[1], members[2], members[3], members[5],
+                                 members[4], -1});
+      require_no_target(tile_inputs(o / 8), v - 4, v + 2, "the owner of the visited output");
+    endtask
+
+    // In cyclic order pointer, holder, rival and waiter. The holder wins o
+    // over the waiter in V-5 and keeps it to its last cell in V+end_offset.
+    // The rival comes while o is busy and sends no request, so only the
+    // waiter is refused, and the visit of the busy output ages it. An aged
+    // row reaches the tile after the grant of its own slot, so a contest in
+    // V still goes to the rival. Age limit 1.
+    task visit_held(int o, int members [$], int end_offset);
+      int v;
+      int first;
+      int last;
+      int expected [$];
+      v     = visit_from(o, current_slot() + 10);
+      first = v - 5;
+      last  = v + end_offset;
+      arrive(members[0], 0, o, 1, v - 7);
+      arrive(members[1], 0, o, last - first + 1, v - 6);
+      arrive(members[3], 0, o, 1, v - 6);
+      arrive(members[2], 0, o, 1, v - 2);
+
+      expected.push_back(members[0]);
+      for (int s = first; s <= last; s++)
+        expected.push_back(members[1]);
+      if (last + 1 == v) begin
+        expected.push_back(members[2]);
+        expected.push_back(members[3]);
+      end else begin
+        expected.push_back(members[3]);
+        expected.push_back(members[2]);
+      end
+      expected.push_back(-1);
+      expect_grants(o, v - 6, expected);
+      require_no_target(tile_inputs(o / 8), v - 7, last + 3, "the owner of the visited output");
+    endtask
+
+    task run_visit_idle_output();
+      int aged_before;
+      cycle_limit = 30000;
+      set_link(1, 1, 1, 1);
+      axi_write(ADDR_AGE_LIMIT, 1);
+
+      // Requests of tile 7 keep the sweep running
+      flow_backlog = 2;
+      add_flow(60, 0, 61, 1, 1);
+      while (models[0].clear_rows_left != 0)
+        wait_slots(1);
+      aged_before = models[0].aged_grants;
+
+      visit_refused(20, '{1, 9, 25, 33, 41, 50});
+      visit_refused(11, '{16, 24, 32, 40, 48, 0});
+      visit_held(29, '{4, 12, 13, 44}, 2);
+      visit_held(5, '{8, 16, 17, 45}, -1);
+      visit_held(54, '{24, 30, 31, 3}, 0);
+      probe_visit(14, 40, 41, 42, 1, 1);
+      probe_visit(46, 10, 11, 12, 0, 0);
+      if (models[0].aged_grants - aged_before < 7)
+        fail($sformatf("%0d grants to aged inputs, expected 7", models[0].aged_grants - aged_before));
+      drain();
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Run: partial_spread
+    // ==========================================================================
+
+    // Ports 0 to 15 send packets to outputs of every tile, so outputs of
+    // tiles 2 to 7 are held while those tiles' inputs are idle. Inputs of
+    // these tiles then wake up with packets for held outputs.
+    task run_partial_spread();
+      cycle_limit = 12000;
+      set_link(1, 2, 1, LAST_WINDOW);
+      flow_backlog         = 2;
+      random_in_low        = 0;
+      random_in_high       = 15;
+      random_out_low       = 0;
+      random_out_high      = PORTS - 1;
+      random_long_permille = 600;
+      random_long_max      = 10;
+      random_load          = 250;
+      wait_slots(150);
+      foreach (port_grant[key])
+        if (port_grant[key] >= 16)
+          fail($sformatf("input %0d granted in the partial load", port_grant[key]));
+      for (int tile = 2; tile < 8; tile++)
+        if (regrants_of_tile[tile] < 20)
+          fail($sformatf("bench: outputs of tile %0d were held for %0d slots only", tile,
+                         regrants_of_tile[tile]));
+
+      for (int round = 0; round < 80; round++) begin
+        int held [$];
+        int phase;
+        phase = random_range(0, 9);
+        wait_phase(phase);
+        for (int o = 16; o < port_count; o++)
+          if (models[0].busy[o])
+            held.push_back(o);
+        if (held.size() > 0) begin
+          int o;
+          int i;
+          int c;
+          int length;
+          o      = held[random_range(0, held.size() - 1)];
+          i      = random_range(16, PORTS - 1);
+          c      = random_range(0, classes - 1);
+          length = random_range(1, 3);
+          if (voq_packets(i, c, o) == 0 && update_count[i] == 0)
+            void'(add_packet(i, c, o, length));
+        end
+        wait_slots(1);
+      end
+      drain();
+      check_counters();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2901,6 +3528,9 @@ module sched_tb;
     figure_slots         = 0;
     last_grant_cycle     = -1;
     longest_grant_gap    = 0;
+    link_drops_cells     = 0;
+    for (int k = 0; k < 8; k++)
+      regrants_of_tile[k] = 0;
     tests = new;
     tests.set_link(1, 1, 1, 1);
     tests.clear_traffic();
@@ -2918,6 +3548,7 @@ module sched_tb;
       in_flight[i]    = 0;
       injected[i]     = 0;
       update_count[i] = 0;
+      forbidden[i]    = '0;
       for (int c = 0; c < class_slots; c++)
         for (int o = 0; o < port_count; o++) begin
           head_left[i][c][o]       = 0;
@@ -2964,18 +3595,24 @@ module sched_tb;
     tests.power_up();
 
     case (test_name)
-      "workload":  tests.run_workload();
-      "idle":      tests.run_idle();
-      "partial":   tests.run_partial();
-      "packets":   tests.run_packets();
-      "classes":   tests.run_classes();
-      "ageing":    tests.run_ageing();
-      "axi":       tests.run_axi();
-      "resets":    tests.run_resets();
-      "reset_axi": tests.run_reset_axi();
-      "bist":      tests.run_bist();
-      "random":    tests.run_random();
-      default:     fail({"unknown test ", test_name});
+      "workload":            tests.run_workload();
+      "idle":                tests.run_idle();
+      "partial":             tests.run_partial();
+      "packets":             tests.run_packets();
+      "classes":             tests.run_classes();
+      "ageing":              tests.run_ageing();
+      "axi":                 tests.run_axi();
+      "resets":              tests.run_resets();
+      "reset_axi":           tests.run_reset_axi();
+      "bist":                tests.run_bist();
+      "random":              tests.run_random();
+      "idle_wake_held":      tests.run_idle_wake_held();
+      "wake_same_slot":      tests.run_wake_same_slot();
+      "last_cell_idle_tile": tests.run_last_cell_idle_tile();
+      "reset_mid_packet":    tests.run_reset_mid_packet();
+      "visit_idle_output":   tests.run_visit_idle_output();
+      "partial_spread":      tests.run_partial_spread();
+      default:               fail({"unknown test ", test_name});
     endcase
 
     tests.finish_run();
