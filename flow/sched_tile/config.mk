@@ -34,23 +34,19 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core size at CLASSES = 1, for 72% utilization after the tree and repair:
-#   synthesized cells                      4,526 um2   36,117 cells
-#   scan (5,102 flops, SDFH over DFFHQN)     372 um2   0.073 um2 a flop
-#   tree, hold and setup repair, 11.5%       565 um2   2,184 hold buffers
-#   repair at global route, 1.6%              87 um2   987 hold buffers
-#   taps and end caps                         33 um2   1,121 taps
-#   total                                  5,583 um2
-#   core at 72%                            7,754 um2   88.1 um square
-# The growth was measured on the layouts, from the scan netlist on. The core
-# is 325 rows of 0.27 um by 1,625 sites of 0.054 um (87.75 um square,
-# 7,700 um2), which puts the routed design at 72.5%. The die of 89.856 um
-# is 208 steps of 0.432 um, the step on which the top places its tiles.
-# The core starts 1.08 um from the south and west edges, on the grid of the
-# rails and sites, which leaves the spine edge room for pin access below
-# the first row. The north and east margins are 1.026 um.
-export DIE_AREA            = 0 0 89.856 89.856
-export CORE_AREA           = 1.08 1.08 88.83 88.83
+# Core size at CLASSES = 1, for 72% utilization after the tree and repair.
+# Synthesis gives 31,955 cells and 4,090 um2 since the busy select moved to
+# the top. Tile run 11 grew by 21.7% from the synthesized netlist to the
+# routed one (scan, tree, repair, taps), which gives 4,977 um2 routed:
+#   core at 72%                            6,913 um2   83.1 um square
+# The core is 307 rows of 0.27 um by 1,535 sites of 0.054 um (82.89 um
+# square, 6,871 um2), for about 72.4%. The die of 85.104 um is 197 steps of
+# 0.432 um, the step on which the top places its tiles. The core starts
+# 1.08 um from the south and west edges, on the grid of the rails and
+# sites, which leaves the spine edge room for pin access below the first
+# row. The north and east margins are 1.134 um.
+export DIE_AREA            = 0 0 85.104 85.104
+export CORE_AREA           = 1.08 1.08 83.97 83.97
 
 export PRE_FLOORPLAN_TCL   = $(COMMON_FLOW)/dont_use.tcl
 export FOOTPRINT_TCL       = $(TILE_FLOW)/pins.tcl

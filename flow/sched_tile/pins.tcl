@@ -63,9 +63,9 @@ if {$placed != $ports} {
 # Slots
 # ----------------------------------------------------------------------------
 
-# The 937 pins on 89.9 um give 10.4 pins a micron, more than one layer takes.
+# The 937 pins on 85.1 um give 11.0 pins a micron, more than one layer takes.
 # Pins alternate between M3 and M5, both vertical, so each layer carries one
-# pin every 0.19 um (five M3 tracks, four M5 tracks).
+# pin every 0.18 um (five M3 tracks, almost four M5 tracks).
 set layers     {M3 M5}
 set pin_length 0.216
 
