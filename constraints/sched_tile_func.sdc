@@ -45,7 +45,8 @@ set core_outside [at_mean_arrival core_clk]
 
 set status_inputs [get_ports {status_valid* status_class* status_voq* status_set* status_last*}]
 set spine_inputs  [get_ports {spine_in* spine_request_hit spine_grant_any slot_start}]
-set age_inputs    [get_ports {visit_valid visit_output* age_valid age_class* age_output* age_mask*}]
+set age_inputs    [get_ports {visit_valid visit_output* age_mask*}]
+set age_selects   [get_ports {age_valid age_class* age_output*}]
 
 # Status inputs come straight from the top's west-edge registers, up to
 # about 400 um of spine away for the easternmost column. That wire and the
@@ -60,6 +61,14 @@ set_input_delay {*}$core_outside -max 550 $spine_inputs
 set_input_delay {*}$core_outside -min 0   $spine_inputs
 set_input_delay {*}$core_outside -max 550 $age_inputs
 set_input_delay {*}$core_outside -min 0   $age_inputs
+
+# The age bus's valid, class and output fields select the aged row and open
+# its clock gate, which stands at the clock pin and so sees the clock about
+# 230 ps before the tile's registers. The top delivers them 496 ps after
+# the tiles' mean clock arrival (T26 at SS: 425 ps from its register, which
+# is clocked 71 ps after the tiles), so they get 500 ps.
+set_input_delay {*}$core_outside -max 500 $age_selects
+set_input_delay {*}$core_outside -min 0   $age_selects
 
 # The reset is registered in the top and once more right behind this port,
 # so the top takes most of the register-to-register path for its fan-out

@@ -342,8 +342,11 @@ Ports                                    Delay (ps)  Reason
                                                      edge
 ``spine_in``, flags, ``slot_start``      550         column register to the
                                                      farthest tile
-``visit_*``, ``age_*`` inputs            550         sweep under column 3 to
+``visit_*``, ``age_mask`` inputs         550         sweep under column 3 to
                                                      the farthest tile
+``age_valid``, ``age_class``,            500         the same wire, and the
+``age_output`` inputs                                aged rows' gate at the
+                                                     tile's clock pin
 ``reset`` input                          750         registered again inside
                                                      the tile
 ``tile_id`` input                        0           tied in the top

@@ -72,6 +72,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The tree's buffers are the three smallest sizes. With the larger ones the
+# tree builder put BUFx12f and BUFx16f on the always-running branch to the
+# clock gates, which took 0.23 mW a tile at idle (tile run 12); without
+# them the eight tiles took 0.59 mW less at idle and 0.65 mW less at
+# partial load, at 9 ps more mean insertion delay.
+export CTS_BUF_LIST        = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree is built and timing is repaired after that
 export SKIP_CTS_REPAIR_TIMING = 1
