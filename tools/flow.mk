@@ -190,6 +190,21 @@ $(2)/views/$(1).lef $(2)/views/$(1)_slow.lib $(2)/views/$(1)_typical.lib $(2)/vi
 	    $(LAYPNR) -exit flow/common/abstract.tcl > $(2)/views/$$$$corner.log 2>&1 \
 	        || { tail -20 $(2)/views/$$$$corner.log; exit 1; }; \
 	done
+	$$(if $$($(1)_VIEW_HEADER),$$(call view_header,$(2)/views/$(1).lef $(foreach corner,slow typical fast,$(2)/views/$(1)_$(corner).lib),$$($(1)_VIEW_HEADER)))
+endef
+
+# A level whose views are committed sets LEVEL_VIEW_HEADER. Its text takes
+# the place of the router's comment in the first line of each view, so
+# that the committed files name no tool.
+#   $(1) view files, $(2) header text
+define view_header
+for view in $(1); do \
+    case $$view in \
+        *.lef) line='# $(2)' ;; \
+        *)     line='/* $(2) */' ;; \
+    esac; \
+    { echo "$$line"; sed -e '1{/^#/d;\|^/\*.*\*/ *$$|d}' $$view; } > $$view.new && mv $$view.new $$view; \
+done
 endef
 
 # ----------------------------------------------------------------------------
