@@ -13,38 +13,40 @@ Floorplan
 The top level is a rectangle of about 2:1. The eight tiles stand in two rows
 of four, with their pin edges facing a central spine that runs from west to
 east. The spine carries the broadcast bus, the status wires and the age bus,
-and holds the column registers, the SRAMs and the sweep logic. The end
-regions beside the tile array hold the port registers: status and AXI at the
-west end, grants at the east end.
+and holds the column registers, the busy select, the SRAMs and the sweep
+logic. The end regions beside the tile array hold the port registers: status
+and AXI at the west end, grants at the east end.
 
 All sizes follow from the tile's abstract, which the floorplan scripts read
 from its LEF, and from the number of SRAMs, which they count. The table
-below gives them for the present tile of 89.856 x 89.856 um. Every
-coordinate is in um from the die's lower left corner.
+below gives them for the tile of run 13 (85.104 x 85.104 um) and the top of
+run T27, as the floorplan log and the routed database of T27 give them.
+Every coordinate is in um from the die's lower left corner.
 
 ==========================  ==================  ==========================================
 Item                        Value               Basis
 ==========================  ==================  ==========================================
-Tile                        89.856 x 89.856     tile's abstract, square
+Tile                        85.104 x 85.104     tile's abstract (run 13), square
 Margin, die to core         2.16                8 rows, on every edge
 Spine height                64.80               horizontal routing demand, section 2
-Column pitch                99.792              tile plus the widest channel on the
+Column pitch                95.040              tile plus the widest channel on the
                                                 0.432 um tile grid
 Channel between columns     9.936               limit 10
-Die height                  250.56              margins, two tiles and the spine, on the
+Die height                  239.76              margins, two tiles and the spine, on the
                                                 2.16 um grid
-Die width                   498.96              the width nearest to twice the height
-                                                at which the bump columns fit (1.99:1),
-                                                section 7
-West end, east end          54.864, 54.864      halves of the die width less the tile
-                                                array
+Die width                   479.52              twice the height (2.00:1), at which the
+                                                bump columns fit, section 7
+West end, east end          54.432, 54.864      die width less the tile array (370.224),
+                                                split on the 0.432 um tile grid
 ==========================  ==================  ==========================================
 
-The ends are equal, so the channel between columns 1 and 2 lies on the die's
-centre line. Both clocks enter there from the south edge. From the centre the
-tree reaches the east grant registers over about 230 um, against about
-480 um from the west edge, and those registers drive the outputs with the
-tightest budget (475 ps).
+The die is 109.296 um wider than the tile array. Half of that falls between
+two steps of the tile grid, so the west end is one step narrower than the east
+end. The channel between columns 1 and 2 (x 234.576 to 244.512) therefore has
+its centre 0.216 um west of the die's centre line (x 239.76). Both clocks
+enter in that channel from the south edge. From the centre the tree reaches
+the east grant registers over about 225 um, against about 465 um from the west
+edge, and those registers drive the outputs with the tightest budget (475 ps).
 
 2 Spine height
 ==============
@@ -72,42 +74,65 @@ Total                    1,417
 =======================  =======  ===========================================
 
 1,417 wires at 21.9 tracks a um need 64.8 um, which is the spine's height.
+The north row stands on the first row boundary above that height, so in T27
+the spine is 65.016 um high between the rows (section 3).
 
-Under column 3 the SRAM fills 46.8 um of the spine and blocks M1 to M4, so
-the wires pass it on M6 and above and below it on M2 and M4. Buffering splits
-some nets into parallel branches, and 1,145 nets cross the SRAM's span in the
-placed layout, against 889 wires counted by function. With the stock reserve
-of a quarter on every layer that crossing overflowed the global router. No
-pin of the top lies on M6, so the router keeps only a tenth of M6 and a fifth
-of M4 in reserve, and the column 3 register stands east of the sweep logic
-rather than in the strip above the SRAM (section 8).
+The busy select adds 64 hold-bit wires (Scheduler specification, section 2.2).
+Each runs along the spine from bit 0 of a lane at its tile's pins to the
+selects, which read it for every output, and the 64 busy bits that the selects
+form run back to the column registers. In T27 the placer gathered the selects'
+cells that take the hold bits (639 of them) between x 294 and 399, in the east
+half of column 2 and east of the sweep logic under column 3. The hold-bit
+wires of columns 0 to 2 therefore run east from their tiles, those of column 3
+run west to the selects, and none of them crosses the west end. They add
+nothing to the demand there or to the spine's height. The only hold-bit wires
+west of the spine are short branches of lanes 0 to 3 of tiles 0 and 4 to
+buffers, which reach up to 2.8 um west of the tiles' west side. A cut across
+the spine 0.3 um inside its west edge meets 1,141 routed nets on M2, M4 and M6
+in T27, 16 of them those branches.
+
+Under column 3 the SRAM fills 46.8 um of the spine and blocks M1 to M4, so the
+wires pass it on M6 and above and below it on M2 and M4. Buffering splits some
+nets into parallel branches. In T06, 1,145 nets crossed the SRAM's span,
+against 889 wires counted by function, and with the stock reserve of a quarter
+on every layer that crossing overflowed the global router (record 07). No pin
+of the top lies on M6, so the router keeps only a tenth of M6 and a fifth of
+M4 in reserve, and the column 3 register stands east of the sweep logic rather
+than in the strip above the SRAM (section 8). In the routed layout of T27,
+1,461 nets cross the SRAM's centre line inside the spine, 793 of them on M6
+(576 over the macro) and 670 on M2 and M4 above and below it. 43 of those nets
+carry 40 of the hold bits, on their way to the selects east of the SRAM.
 
 3 Tiles
 =======
 
-Tile k and tile k+4 share column k. The tile's pins all lie on the south edge
-of its abstract, on M3 and M5. The north row is placed as drawn (R0) and the
-south row mirrored about the x axis (MX), so both pin edges face the spine.
+Tile k and tile k+4 share column k. The tile's 937 signal pins (run 13) all
+lie on the south edge of its abstract, 469 on M3 and 468 on M5. The north
+row is placed as drawn (R0) and the south row mirrored about the x axis (MX),
+so both pin edges face the spine.
 Tiles stand on a 0.432 um step in x, the common multiple of the site and the
 M3 and M5 pitches, which keeps their pins on the top's tracks.
 
-The placed tiles are listed below.
+The placed tiles of T27 are listed below.
 
-=========  ========  ======  ========  ==========================================
-Tile       x         y       Orient    Pin edge
-=========  ========  ======  ========  ==========================================
-0, 4       54.864    156.87  R0, MX    y 156.87 and 92.016, the spine's top and
-                     2.16                bottom
-1, 5       154.656   156.87  R0, MX
-                     2.16
-2, 6       254.448   156.87  R0, MX
-                     2.16
-3, 7       354.240   156.87  R0, MX
-                     2.16
-=========  ========  ======  ========  ==========================================
+=========  ========  =======  ========  ==========================================
+Tile       x         y        Orient    Pin edge
+=========  ========  =======  ========  ==========================================
+0, 4       54.432    152.280  R0, MX    y 152.280 and 87.264, the spine's top and
+                     2.160                bottom
+1, 5       149.472   152.280  R0, MX
+                     2.160
+2, 6       244.512   152.280  R0, MX
+                     2.160
+3, 7       339.552   152.280  R0, MX
+                     2.160
+=========  ========  =======  ========  ==========================================
 
-The spine spans y 92.016 to 156.87 over the array, x 54.864 to 444.096. Its
-axis is at y 124.44.
+The north row stands at y 152.280, the first row boundary above the south
+row's pin edge plus the spine's 64.80 um (y 152.064). The spine therefore spans
+y 87.264 to 152.280 (65.016 um) over the array, x 54.432 to 424.656. Its
+axis is at y 119.772. The north row's tiles end 0.216 um below the core's
+top edge, because the die height is rounded up to the 2.16 um grid.
 
 4 SRAMs
 =======
@@ -127,13 +152,15 @@ At ``CLASSES = 1`` the design has one SRAM. It is listed below.
 =========  =========  ========  =======  ===========================
 SRAM       x          y         Orient   Pin edge
 =========  =========  ========  =======  ===========================
-Class 0    358.398    101.040   MY       east, x 391.648
+Class 0    341.334    96.384    MY       east, x 374.584
 =========  =========  ========  =======  ===========================
 
-The pin edge stands 7.52 um west of column 3's centre line (399.168), and
-the macro's centre lies on the spine's axis. At ``CLASSES = 2`` the class 1
-SRAM stands at x 406.674, R0, with its pin edge 7.51 um east of the centre
-line, and the pair spans x 358.40 to 439.92, inside column 3.
+In T27 the pin edge stands 7.52 um west of column 3's centre line
+(x 382.104), and the macro's centre (y 119.784) lies on the spine's axis
+within the M4 pitch. At ``CLASSES = 2`` the floorplan script would put the
+class 1 SRAM at x 389.610, R0, with its pin edge 7.51 um east of the centre
+line, and the pair would span x 341.33 to 422.86, inside column 3. That
+place was computed from the script and has not been laid out.
 
 5 Keep-outs and rows
 ====================
@@ -142,7 +169,7 @@ Keep-outs are made by removing the rows under them, so that no cell, tap or
 repair buffer can stand there. A placement blockage would do the same, but the
 global placer counts a blockage's whole area against every placement region.
 
-The keep-outs are listed below.
+The keep-outs are listed below. T27 has 27 of them.
 
 =========================  ==========================================  =======
 Keep-out                   Extent                                      Size
@@ -160,7 +187,8 @@ SRAM pin edge              along each SRAM's pin edge                  1.08
 
 The tile side keep-out is needed because the tile's abstract obstructs M1 and
 M2 to its edge, and the rails of a row that abuts it short to that
-obstruction (2,664 router violations when the rows ended on the tiles).
+obstruction (2,664 router violations in T08, when the rows ended on the
+tiles).
 
 Rows therefore remain only in the spine and the two end regions. Each row
 piece gets an end cap, which is a tap cell, at both ends, and taps every
@@ -177,23 +205,25 @@ half ordered so that a tile further east is nearer the spine's axis. Within a
 port the bits of one field follow each other (valid, class, VOQ or input,
 set, last).
 
-The pin edges are listed below.
+The pin edges of T27 are listed below, with the centre lines of the first
+and last pins. The top has 1,759 signal pins: 819 on the west edge, 576 on
+the east edge, 180 on the north edge and 184 on the south edge.
 
 =====  ===============================================  =====  ===================================
 Edge   Ports                                            Layer  Place
 =====  ===============================================  =====  ===================================
-West   ``status_*`` of ports 0 to 31                    M4     y 246.56 down to 157.87
-West   ``rst_n``, ``axi_rst_n``, ``status_ready``,      M4     y 154.87 down to 94.02, the spine
+West   ``status_*`` of ports 0 to 31                    M4     y 235.74 down to 153.28
+West   ``rst_n``, ``axi_rst_n``, ``status_ready``,      M4     y 150.30 down to 89.24, the spine
        ``s_axi_*``
-West   ``status_*`` of ports 63 down to 32              M4     y 91.02 down to 4.00
+West   ``status_*`` of ports 63 down to 32              M4     y 86.27 down to 4.00
 East   ``grant_*`` of ports 0 to 31, 63 down to 32      M4     as the west edge's status pins
 North  ``scan_in``, ``scan_out`` 20k to 20k+19,         M7     over column k, each above the
        tile k = 0 to 3                                         tile's own pin
 South  chains of tile k = 4 to 7                        M7     under column k-4, each below the
                                                                tile's own pin
-North  top chains 160 to 169                            M7     x 4.0 to 50.9, over the west end
-South  top chains 170 to 179, ``test_mode``             M7     x 4.0 to 50.9, under the west end
-South  ``clk``, ``axi_clk``, ``scan_en``                M7     x 248.98, 249.99 and 248.21, on
+North  top chains 160 to 169                            M7     x 3.98 to 50.45, over the west end
+South  top chains 170 to 179, ``test_mode``             M7     x 3.98 to 50.45, under the west end
+South  ``clk``, ``axi_clk``, ``scan_en``                M7     x 239.25, 240.27 and 238.48, on
                                                                the die's centre
 =====  ===============================================  =====  ===================================
 
@@ -203,12 +233,12 @@ track nearest to the x of the tile's own pin, and the router and the repairs
 keep those nets on M6 and M7. Pins on M7 keep 0.1 um clear of the M7 straps.
 
 The top's own chains start and end over the west end, where most of the
-top's 4,288 scan flops stand. The stitcher begins each chain at the free flop
-of its clock domain nearest to its ``scan_in`` port and ends it at the one
-nearest to its ``scan_out`` port, because those two paths have only the
-port's budget in the functional mode (half the period), while every hop
-inside a chain has the whole period. The clocks run up the channel between
-columns 1 and 2 to the spine's axis, where the tree starts.
+top's scan flops stand (2,460 of 4,320 in T27). The stitcher begins each
+chain at the free flop of its clock domain nearest to its ``scan_in`` port
+and ends it at the one nearest to its ``scan_out`` port, because those two
+paths have only the port's budget in the functional mode (half the period),
+while every hop inside a chain has the whole period. The clocks run up the
+channel between columns 1 and 2 to the spine's axis, where the tree starts.
 
 7 Power grid and bumps
 ======================
@@ -218,24 +248,27 @@ pitch, centred on the die. An even number of columns puts the die's centre
 between two columns, and the columns alternate VDD and VSS from west to east.
 Each rail needs a column within 75 um of both ends of the die, so the
 outermost column must stand 10 to 25 um from the edge, with its bump inside
-the die. A die of exactly 2:1 (501.12 um) would leave the outermost column
-25.56 um from the edge and the other rail 75.56 um from it, so the width is
-the nearest one on the 2.16 um grid that fits, 498.96 um.
+the die. A die of exactly 2:1 (479.52 um) leaves the outermost column
+14.76 um from the edge and the other rail 64.76 um from it, so the width is
+exactly twice the height. The bump rows lie on the same pitch, one of them
+on the die's centre line.
 
-The bump array is given below.
+The bump array of T27 is given below. The columns are those of the M9 straps
+in the routed database, and the rows those that the floorplan check derives
+from it.
 
 =======  ==============================================  ==========================
 Item     Positions                                       Rail
 =======  ==============================================  ==========================
-Columns  x 24.48 + 50 n, n = 0 to 9                      VDD for even n, VSS for
+Columns  x 14.76 + 50 n, n = 0 to 9                      VDD for even n, VSS for
                                                          odd n
-Rows     y 25.28, 75.28, 125.28, 175.28, 225.28          both
-Ends     VDD at 24.48 and 424.48, VSS at 74.48 and       each rail within 74.48 of
-         474.48                                          both edges
+Rows     y 19.88, 69.88, 119.88, 169.88, 219.88          both
+Ends     VDD at 14.76 and 414.76, VSS at 64.76 and       each rail within 64.76 of
+         464.76                                          both edges
 =======  ==============================================  ==========================
 
-The grid's straps are listed below. Every layer pairs VDD and VSS half a
-pitch apart, except M9.
+The grid's straps are listed below, as the routed database of T27 holds
+them. Every layer pairs VDD and VSS half a pitch apart, except M9.
 
 =====  ==========  =======  ==========================  =================================
 Layer  Direction   Width    Pitch                       Extent
@@ -259,7 +292,7 @@ their column's centre, so that those of the outermost columns lie inside the
 core. Sign-off feeds each rail at the points of its three M9 straps inside
 each of its bumps, 75 points a rail. ``make power-sources-top`` writes them
 into the sign-off configuration from the same derivation as the floorplan,
-and the floorplan check holds them to the layout's straps.
+and the floorplan check holds them to the layout's straps (section 10).
 
 The static drop is limited to 2.0% of the supply at the top and 0.4% inside
 the tile.
@@ -272,7 +305,9 @@ sit where the data flow needs them. Both placers keep every other cell out of
 a region, so each region takes only part of its unit's area, and the unit's
 combinational logic, the clock tree and the repair buffers use the rest.
 
-The regions are listed below.
+The regions are listed below. In T27 the spine's thirds meet at y 108.936
+and 130.608, the west end's region ends at x 28.296, the east end's begins
+at x 451.008, and the column 3 register's region spans x 389.584 to 424.656.
 
 ============  ==============================================  ==================================
 Region        Units                                           Area
@@ -294,25 +329,27 @@ Sweep         ``class_sweep[c]/u_age_sweep`` of a pair,       north half of the 
               at the first pair
 ============  ==============================================  ==================================
 
-The status wires to columns 2 and 3 are the top's longest (about 400 um
-from the west edge). From registers at the west end they missed the tiles'
-input budget by 68 ps, so their registers stand under column 0, which
-splits the wire between the port's budget and the tile's. Their clock gates
-take the port's valid bit straight from the pin, so they may stand no
-further east: under column 1 the enable missed its gate by 128 ps behind the
-tree. The counters stand at the west end with the AXI block that reads them,
-since they take only the 64 grant valid bits from the spine.
+The status wires to columns 2 and 3 are the top's longest (up to about
+420 um from the west edge in T27). From registers at the west end they
+missed the tiles' input budget by 68 ps (T01), so their registers stand
+under column 0, which splits the wire between the port's budget and the
+tile's. Their clock gates take the port's valid bit straight from the pin,
+so they may stand no further east: under column 1 the enable missed its gate
+by 128 ps behind the tree (T04). The counters stand at the west end with the
+AXI block that reads them, since they take only the 64 grant valid bits from
+the spine.
 
 9 Clock tree
 ============
 
 The tree grows from the clock pins at the die's centre, along the spine's
 axis to the columns and the ends. The tiles' clock pins count with the
-insertion delay of their timing views (170 to 180 ps at SS). The tree's skew
-is held to 40 ps and the slew at register clock pins to 70 ps at SS, since
-the port registers must stay within 30 ps of the mean arrival and the clock
-pins within 60 ps of slew at the typical corner. Without the bound the tree
-builder spent 261 ps of skew on the data paths.
+insertion delay of their timing views (189 to 239 ps at SS for tile run 13).
+The tree's skew is held to 40 ps and the slew at register clock pins to
+70 ps at SS, since the port registers must stay within 30 ps of the mean
+arrival and the clock pins within 60 ps of slew at the typical corner.
+Without the bound the tree builder spent 261 ps of skew on the data paths
+(T04).
 
 The SRAMs are taken off the clock before the tree is built, because the tree
 builder puts macros on a tree of their own, clocked ahead of the registers
@@ -335,3 +372,11 @@ the tile's 20 scan chains. A chain holds at most 400 flops.
 The tile's utilization target is 72% after the clock tree and repair, within
 3 points. A placed tile may lie up to 8 points lower, the most that the tree
 and repair add.
+
+The check was run on the final layout of T27 with the tile's abstract of
+run 13. It passed 15 items and failed one, the power sources: the sign-off
+configuration of the top still holds the feed points of the T25 die
+(498.96 x 250.56 um), and 100 of its 150 points lie off an M9 strap of T27.
+``make power-sources-top`` brings them to T27. Among the items that passed
+are the outline (2.00:1), the channels (9.936 um) and the 20 chains of the
+top (at most 225 flops, 4,320 scan flops chained).

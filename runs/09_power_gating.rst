@@ -109,5 +109,5 @@ beat, so that a tile copies grants only while its own inputs have targets.
 That changes the spine protocol and the top's t8 path, and it was not done
 in these runs. The item stands in ``signoff/pending``.
 
-The breakdown by instance was run by hand for T19, T21 and T23 and is not
-part of ``make power-top``.
+The breakdown by instance was run by hand for T19, T21 and T23. It has
+since become part of ``make power-top`` (record 13).

@@ -36,6 +36,8 @@ Run  Core (um)  Stage       WNS     TNS    Hold    Overflow  DRC   Area (um2)   
 09   87.75      GDS         +20.9   0      +5.3    --        0     5,513 (71.6%)   09_power_gating
 10   87.75      GDS         +12.1   0      +7.3    --        0     5,552 (72.1%)   09_power_gating
 11   87.75      GDS         +6.4    0      +8.0    --        0     5,508 (71.5%)   10_signoff
+12   82.89      GDS         +9.2    0      +5.9    --        0     5,029 (73.2%)   13_busy_beat
+13   82.89      GDS         +4.6    0      +2.5    10        0     5,050 (73.5%)   13_busy_beat
 ===  =========  ==========  ======  =====  ======  ========  ====  ==============  ==========
 
 The figures come from these commands:
@@ -81,6 +83,13 @@ are derived from the utilization that the report printed, since the
 reports themselves were overwritten. Run 11 adds the scan enable repair
 that sign-off asked for after run 10. Run 11 passed a whole sign-off run
 (record 10).
+
+Runs 12 and 13 build the tile without its busy selects (record 13) on the
+smaller core of 307 rows by 1,535 sites, from netlists of 31,955 cells
+(4,090 um2) and 32,566 cells (4,121 um2). Run 13 builds its clock tree from
+the three smallest buffers and gives the age bus's select fields 500 ps,
+and its netlist was synthesized again with that budget. Their cell counts are 37,964
+and 38,497. Run 13 is the tile of the final sign-off run.
 
 2 Top level
 ===========
@@ -128,6 +137,8 @@ T22  GDS           routed     +11.0   0         +15.2  --        0      37,856 (
 T23  GDS           routed     +21.2   0         +11.2  --        0      38,367 (58.4%)  09_power_gating
 T24  GDS           routed     +18.7   0         +15.0  --        0      39,723 (58.6%)  09_power_gating
 T25  GDS           routed     +15.3   0         +15.2  --        0      38,964 (58.5%)  10_signoff
+T26  GDS           routed     +17.1   0         +14.8  --        0      39,016 (57.8%)  13_busy_beat
+T27  GDS           routed     +13.6   0         +15.1  6,574     0      42,830 (58.1%)  13_busy_beat
 ===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
 
 The figures come from these commands: placement from ``make report-top``,
@@ -137,3 +148,10 @@ report-route-top`` (``sched_top_routed_slow.rpt`` and
 route from ``make grt-top`` (``5_1_grt.log``) and the router's violations
 from ``make route-top`` (``5_route_drc.rpt``). A dash marks a
 figure that was not read. T06 failed at global route (GRT-0232).
+
+T26 and T27 are built on tile runs 12 and 13, on the die of 479.52 x
+239.76 um that the smaller tile gives, from a netlist of 21,990 cells and
+2,949 um2 with the busy select (record 13). T27's overflow counts tracks
+over the adjusted capacity on 5,382 gcell edges, all with free tracks left.
+Its detailed route took 24 minutes against T26's 8, and ended with no
+violation. T27 is the top of the final sign-off run.

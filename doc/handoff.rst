@@ -1,0 +1,100 @@
+.. --------------------------------------------------------------------------
+.. handoff.rst
+.. Views delivered with the scheduler block
+.. --------------------------------------------------------------------------
+
+#################
+Hand-off manifest
+#################
+
+1 Views
+=======
+
+The scheduler block is delivered as the views below, for the top
+(``sched_top``) and for its tile (``sched_tile``). ``make handoff`` builds
+each level's layout and views if they are out of date, copies them under
+fixed names into ``build/handoff/LEVEL`` and writes ``SHA256SUMS`` there.
+``make handoff-tile`` and ``make handoff-top`` do the same for one level.
+The target named in the table is the one that writes the view before it is
+copied.
+
+Views are delivered only from the layouts of the release run. The column
+of the commit and sign-off run is filled in from that run.
+
+================  ========================  =========================================  ==========================  ============================================
+View              Make target               Path in ``build/handoff``                  Commit and sign-off run     Leaves out
+================  ========================  =========================================  ==========================  ============================================
+GDS, tile         ``gds-tile``              ``sched_tile/sched_tile.gds``              to be filled from the       metal fill
+                                                                                       release run
+GDS, top          ``gds-top``               ``sched_top/sched_top.gds``                to be filled from the       the SRAM's layout, which the kit lacks
+                                                                                       release run                 (``fakeram7_64x256`` is an empty cell),
+                                                                                                                   metal fill and bumps. The tiles' GDS is
+                                                                                                                   merged in.
+LEF, tile         ``abstract-tile``         ``sched_tile/sched_tile.lef``              to be filled from the       all but the outline, the pins (M3, M5),
+                                                                                       release run                 the M6 supply pins and an obstruction of
+                                                                                                                   M1 to M6 over the whole tile, so antenna
+                                                                                                                   data too
+LEF, top          ``abstract-top``          ``sched_top/sched_top.lef``                to be filled from the       all but the outline, the pins (M4, M7),
+                                                                                       release run                 the M9 supply pins and an obstruction of
+                                                                                                                   M1 to M9 over the whole block, so antenna
+                                                                                                                   data too
+Liberty, tile     ``abstract-tile``         ``sched_tile/sched_tile_slow.lib``,        to be filled from the       power (no leakage or internal power), and
+                                            ``_typical.lib``, ``_fast.lib``            release run                 input drivers, which are left out on
+                                                                                                                   purpose
+Liberty, top      ``abstract-top``          ``sched_top/sched_top_slow.lib``,          to be filled from the       power, and SRAM timing other than typical,
+                                            ``_typical.lib``, ``_fast.lib``            release run                 so every corner rests on its typical view.
+                                                                                                                   The four constant response outputs
+                                                                                                                   (``s_axi_bresp``, ``s_axi_rresp``) have no
+                                                                                                                   arc, and the asynchronous resets are
+                                                                                                                   modelled as setup arcs.
+Netlist, tile     ``def-tile``              ``sched_tile/sched_tile.v``                to be filled from the       supply connections, and a description of
+                                                                                       release run                 the chains, whose order and inversions are
+                                                                                                                   read from the netlist
+Netlist, top      ``def-top``               ``sched_top/sched_top.v``                  to be filled from the       supply connections, the modules of
+                                                                                       release run                 ``sched_tile`` (in the tile's netlist) and
+                                                                                                                   of the SRAM (no model is delivered), and a
+                                                                                                                   description of the chains
+SPEF, tile        ``def-tile``              ``sched_tile/sched_tile.spef``             to be filled from the       every corner but one. A single extraction
+                                                                                       release run                 with the kit's one rule set stands for SS,
+                                                                                                                   TT and FF alike.
+SPEF, top         ``def-top``               ``sched_top/sched_top.spef``               to be filled from the       the tiles' parasitics (read from the tile's
+                                                                                       release run                 SPEF for each ``u_tile_k``), and every
+                                                                                                                   corner but one, as for the tile
+SDC, tile         constraints (copied)      ``sched_tile/sched_tile_func.sdc``,        to be filled from the       the helper that it sources for the mean
+                                            ``sched_tile/sched_tile_shift.sdc``        release run                 clock arrival, which is installed with the
+                                                                                                                   sign-off command
+SDC, top          constraints (copied)      ``sched_top/sched_top_func.sdc``,          to be filled from the       the same helper
+                                            ``sched_top/sched_top_shift.sdc``          release run
+Checksums         ``handoff``               ``sched_tile/SHA256SUMS``,                 to be filled from the       --
+                                            ``sched_top/SHA256SUMS``                   release run
+================  ========================  =========================================  ==========================  ============================================
+
+The Liberty views are written at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+FF (0.77 V, 0 C), each from the one extraction of its level. The tile's
+views are read by the top's layout, and the top's views stand for the whole
+block in the chip. The integration notes give the pins, clocks, resets,
+budgets, supply and test of the block.
+
+2 Gaps
+======
+
+The views leave the gaps below, which the chip team must allow for.
+
+* One SPEF is written for each level, from one extraction with the kit's
+  single rule set. There is no SPEF for the slow or the fast corner, and
+  every timing view and every slack of the block rests on that one
+  extraction.
+* Both levels' SDC files source the sign-off command's helper to find the
+  register nearest the mean clock arrival, against which every port budget
+  counts. Without that helper installed, the files do not read. The
+  reference registers and their arrivals are given in record 12.
+* The SRAM has a typical timing view and no layout. Every figure that rests
+  on it is an estimate, and the chip's GDS must take the real macro in its
+  place.
+* The timing views hold no power data. Power and IR figures are in the
+  Power and IR report.
+* No description of the scan chains is delivered beside the netlists.
+* The checks of record 12 found the views in ``build/handoff`` older than the
+  layouts of tile run 11 and top run T25. ``make handoff`` must be run
+  after the release run's layouts, and the views load check compared with
+  the routed top, before delivery.

@@ -1,0 +1,491 @@
+.. --------------------------------------------------------------------------
+.. integration.rst
+.. Placing the scheduler block in the chip
+.. --------------------------------------------------------------------------
+
+#################
+Integration notes
+#################
+
+1 Design
+========
+
+``sched_top`` is the 64-port packet-mode DRRM scheduler of the router fabric,
+built in the ASAP7 kit for 1.05 GHz at the slow corner. It is one hardened
+block of 479.52 x 239.76 um that contains eight copies of the hardened tile
+``sched_tile``, the spine, the ageing sweep with one SRAM, the AXI4-Lite
+registers and the SRAM test. ``CLASSES`` is 1. The chip places the block
+as a whole, with the tiles already placed inside it.
+
+The figures in this document come from the layouts of tile run 13 and top
+run T27, which hold the busy select in the top (Scheduler specification,
+section 2.2). Their sign-off run from a clean checkout is in progress, and
+its verdict belongs in section 11. Each table names the run that gave its
+figures.
+
+Function, ports, timing windows and registers are given in the Interface
+document. Sizes and their derivation are given in the Floorplan document.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The abstract of the block has the outline below. Coordinates are in um from
+the block's lower left corner, as drawn (R0).
+
+=========================  ===================  ==========================
+Item                       Value                Source
+=========================  ===================  ==========================
+Outline                    479.52 x 239.76      top LEF, T27
+Area                       114,970 um2          top LEF, T27
+Core margin                2.16 on every edge   Floorplan, section 1
+Tile                       85.104 x 85.104      tile LEF, run 13
+Placement grid of a tile   0.432 um in x        Floorplan, section 3
+=========================  ===================  ==========================
+
+2.2 Pins
+--------
+
+The block has 1,759 signal pins (T27), each 0.3 um deep at the edge of the
+outline. They are listed below by edge, with the centre lines of the first
+and last pins.
+
+=====  ===============================================  =====  =====  ================================
+Edge   Ports                                            Pins   Layer  Place
+=====  ===============================================  =====  =====  ================================
+West   ``status_*`` inputs of ports 0 to 31             352    M4     y 235.74 down to 153.28
+West   ``status_ready``, ``s_axi_*``, ``rst_n``,        115    M4     y 150.30 down to 89.24, the
+       ``axi_rst_n``                                                  spine's height
+West   ``status_*`` inputs of ports 63 down to 32       352    M4     y 86.27 down to 4.00
+East   ``grant_*`` of ports 0 to 31, 63 down to 32      576    M4     as the west status pins
+North  ``scan_in``, ``scan_out`` of tiles 0 to 3 and    180    M7     x 3.98 to 422.67
+       of top chains 160 to 169
+South  ``scan_in``, ``scan_out`` of tiles 4 to 7 and    180    M7     x 3.98 to 422.74
+       of top chains 170 to 179
+South  ``test_mode``                                    1      M7     x 50.45
+South  ``scan_en``, ``clk``, ``axi_clk``                3      M7     x 238.48, 239.25, 240.27
+=====  ===============================================  =====  =====  ================================
+
+M4 pins are 0.024 um wide and M7 pins 0.032 um. The pins of one port
+follow each other field by field (valid, class, VOQ or input, set, last).
+The exact shapes are in the top LEF, and they agree with the routed layout
+of T27 pin for pin (record 12).
+
+2.3 Layers
+----------
+
+The block routes its signals on M2 to M7. M8 and M9 carry power only. The
+table gives what the abstract leaves open to the chip.
+
+=========  ===========================================  ================================
+Layers     Inside the block                             In the top LEF
+=========  ===========================================  ================================
+M1 to M7   cells, tile pins (M3, M5), signal routing,   obstruction over the whole
+           grid straps (M5 to M7)                       outline
+M8         horizontal power straps                      obstruction over the whole
+                                                        outline
+M9         vertical power straps under the bump         VDD and VSS pins (section 6),
+           columns                                      obstruction elsewhere
+=========  ===========================================  ================================
+
+The chip may therefore route nothing over the block, on any layer. Signal
+pins are reached from outside the outline only, on M4 at the west and east
+edges and on M7 at the north and south edges.
+
+3 Clocks
+========
+
+3.1 Clock ports
+---------------
+
+Both clocks enter at the centre of the south edge and run up the channel
+between tile columns 1 and 2 to the spine's axis, where the tree starts.
+
+=============  ============  ========  ==================================================
+Port           Clock         Period    Source
+=============  ============  ========  ==================================================
+``clk``        ``core_clk``  952 ps    chip's clock controller
+``axi_clk``    ``axi_clk``   1904 ps   ``clk`` divided by two outside the block, rising
+                                       edges aligned with those of ``clk``
+=============  ============  ========  ==================================================
+
+The block times every path between the two clocks as synchronous, with the
+rising edges aligned at its two pins. With aligned edges the paths between
+the domains have at least 104.7 ps of setup slack at SS and 87.0 ps of hold
+slack at FF at T27, uncertainty included. Skew between the two pins spends
+that slack in one direction or the other, so it must stay below 87 ps.
+
+3.2 Insertion delay
+-------------------
+
+The block's own tree delays each clock from its pin to the registers. The
+table gives the clock latency at the registers behind the ports, from the
+pin, with the 5% OCV derates (early 0.95, late 1.05), at T27 with tile run
+13. Times are in ps.
+
+===============================  ==========  =========  ======  ===============  ======  ===============
+Registers behind                 Clock       Registers  SS      SS range         FF      FF range
+                                                        mean                     mean
+===============================  ==========  =========  ======  ===============  ======  ===============
+``status_*`` inputs              core_clk    704        544.1   484.2 to 598.2   306.0   274.4 to 342.4
+``status_ready``                 core_clk    1          539.3   499.4 to 579.2   300.7   278.8 to 322.7
+``grant_*``                      core_clk    576        543.2   498.6 to 587.8   316.4   287.3 to 344.7
+``s_axi_*`` inputs               axi_clk     21         325.9   304.9 to 347.1   187.4   174.9 to 200.2
+``s_axi_*`` outputs              axi_clk     36         326.0   303.5 to 347.7   187.6   173.6 to 200.8
+All registers of the top         core_clk    --         544.8   --               312.5   --
+All registers of the top         axi_clk     --         326.0   --               187.0   --
+===============================  ==========  =========  ======  ===============  ======  ===============
+
+The port budgets of section 5 count from the mean arrival at the block's
+registers, as the constraints define them. The chip's clock tree must
+therefore reach the block's clock pins earlier than the chip's registers
+at the far end of each port path, by the mean of the table at each corner.
+The timing views give the spread of the same delays, without the derates,
+as the minimum and maximum clock tree paths of ``clk`` and ``axi_clk``,
+which a chip tree builder can take as the pins' insertion delay. At a clock
+slew of 0 ps the views of T27 give ``clk`` 444.9 to 540.7 ps at SS and 242.7
+to 320.9 ps at FF, and ``axi_clk`` 285.2 to 296.3 ps and 166.1 to 179.2 ps.
+Timed with the clock ideal at the block's pins instead, the views miss the
+budgets by up to 515.6 ps at SS (record 12).
+
+Balanced to the mean arrivals above, the views agree with the routed top
+within 3 ps at the inputs and are 7 to 38 ps more pessimistic at the
+outputs, because the routed top credits the clock path that a port's
+register shares with the reference register and a view cannot. At FF the
+hold slack of ``scan_out[163]`` reads -2.3 ps in the views against +20.4 ps
+in the routed top of T27 (record 12). A chip that times the block from its
+views must allow for that margin or take the routed top's figure.
+
+The two clocks have different insertion delays (218.8 ps apart at SS,
+125.5 ps at FF), so the AXI master and the link layer are balanced against
+different figures. The ranges above hold the derates. The skew at the port
+registers without them is one of the checks of the sign-off run (section
+11).
+
+4 Resets
+========
+
+Both resets are active low and asynchronous. Each is asserted at once and
+released through a synchronizer of two flops in its own domain. The table
+gives the minimum length of each and what a reset of that domain alone
+does, from the Interface document, section 7.
+
+=============  ======================  =================================================
+Reset          Minimum length          Reset of this domain alone
+=============  ======================  =================================================
+``rst_n``      12 ``clk`` cycles       clears all matching state, pointers, ages,
+                                       counters and the grant outputs, cuts any packet
+                                       in progress, stops BIST and starts the sweep's
+                                       clearing pass. ``status_ready`` falls, and the
+                                       AXI slave holds ``awready`` and ``arready`` low.
+                                       The AXI registers keep their values.
+``axi_rst_n``  8 ``axi_clk`` cycles    returns the AXI slave and its registers to their
+                                       reset values and drops any transfer in progress.
+                                       Matching goes on with the reset value of the age
+                                       limit. The grant counters and ``BIST_STATUS``
+                                       keep their values.
+=============  ======================  =================================================
+
+After ``rst_n`` is released, ``status_ready`` rises in cycle 7 (Interface,
+section 7). The link layer must then report every non-empty VOQ again.
+Inside the block the path from each reset pin to its synchronizer is
+bounded to one period of its domain (952 ps and 1904 ps) with the clock
+latency ignored, and no hold check applies to it. ``test_mode`` bypasses
+both synchronizers, and the tester holds both resets inactive while the
+chains shift.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+The budgets below are those of ``constraints/sched_top_func.sdc`` and of the
+locked limits in ``signoff/sched_top.limits.toml``. Every delay counts from
+the mean clock arrival at the block's registers (section 3.2). Every input
+is assumed to be driven by a BUFx4_ASAP7_75t_R, and every output to drive
+10 fF. Uncertainty is 30 ps for setup and 8 ps for hold.
+
+==============================================  ==========  ======  ======  ===============
+Ports                                           Clock       Max     Min     Basis
+                                                            (ps)    (ps)
+==============================================  ==========  ======  ======  ===============
+``status_*`` inputs                             core_clk    430     0       link layer
+``status_ready`` output                         core_clk    476     0       half the period
+``grant_*`` outputs                             core_clk    475     0       crossbar across
+                                                                            the die
+``s_axi_*`` inputs and outputs                  axi_clk     760     0       AXI master
+``scan_en``, ``test_mode``, ``scan_in`` inputs  core_clk    476     0       half the period
+``scan_out`` outputs                            core_clk    476     0       half the period
+``rst_n``                                       --          952     --      asynchronous,
+                                                                            latency ignored
+``axi_rst_n``                                   --          1904    --      asynchronous,
+                                                                            latency ignored
+==============================================  ==========  ======  ======  ===============
+
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0. In
+both modes the SRAM's delays are derated by 10%, twice the OCV, because its
+timing view is typical only.
+
+5.2 Slack at the ports
+----------------------
+
+The table gives the worst slack of each port group in the routed top of T27
+with the tiles of run 13, timed with its extracted parasitics against the
+budgets above (record 12). Times are in ps.
+
+==============================  ========  =======  ========  =======
+Ports                           SS setup  SS hold  FF setup  FF hold
+==============================  ========  =======  ========  =======
+``status_*`` inputs             +13.6     +73.6    +225.5    +36.8
+``status_ready``                +73.5     +192.1   +245.1    +119.5
+``grant_*``                     +157.2    +81.2    +292.0    +18.0
+``s_axi_*`` inputs              +685.7    +58.2    +905.6    +18.2
+``s_axi_*`` outputs             +810.9    +145.1   +975.9    +69.5
+``scan_in`` (functional mode)   +46.1     +93.3    +217.4    +36.4
+``scan_out`` (functional mode)  +25.2     +48.6    +263.0    +20.4
+``rst_n``, ``axi_rst_n``        +746.5    --       +850.4    --
+==============================  ========  =======  ========  =======
+
+6 Supply
+========
+
+6.1 Bumps
+---------
+
+The supply enters from a bump array on M9 over the whole block. The grid of
+T27 is built for the array below (Floorplan, section 7). Coordinates are in
+um from the block's lower left corner.
+
+===========  ================================================  ========================
+Item         Value                                             Rail
+===========  ================================================  ========================
+Bump         20 um wide, 50 um pitch, centred on the block     --
+Columns      x = 14.76 + 50 n, n = 0 to 9                      VDD for even n, VSS for
+                                                               odd n
+Rows         y = 19.88, 69.88, 119.88, 169.88, 219.88          both
+End columns  VDD at 14.76 and 414.76, VSS at 64.76 and 464.76  each rail within 75 um
+                                                               of both edges
+===========  ================================================  ========================
+
+The chip's bumps must stand at these places, or the drop has to be computed
+again.
+
+6.2 Grid
+--------
+
+The block's grid ends in the straps below. M8 and M9 carry power only.
+
+=====  ==========  ======  =============================  =============================
+Layer  Direction   Width   Pitch                          Extent
+=====  ==========  ======  =============================  =============================
+M7     vertical    0.544   10.8                           whole block
+M8     horizontal  1.600   10.0                           whole block
+M9     vertical    1.600   three straps 4.5 um apart      under each bump column, y 2.15
+                           under each bump column         to 237.61
+=====  ==========  ======  =============================  =============================
+
+The M9 straps are the supply pins of the top LEF of T27, 15 shapes for each
+rail (5 columns of 3 straps). The chip connects its bumps to them.
+
+6.3 IR analysis
+---------------
+
+The static drop was last computed by the sign-off command on T25 with tile
+run 11, with ideal supplies at the points of each rail's M9 straps inside its
+bumps, 75 points a rail. The table gives the figures that it assumed and
+found (Power and IR report, section 2). T27 and tile run 13 have not been
+analysed outside the release run, whose figures replace these (section 11).
+
+=================================  ===================================  ===========
+Figure                             Value                                Run
+=================================  ===================================  ===========
+Supply                             0.70 V at TT                         --
+Power at full load                 33.4 mW (tiles at 2.79 mW each,      T25, run 11
+                                   SRAM 2.5 mW, an estimate)
+Limit                              3% at 1.25 times full load, taken    --
+                                   as 2.0% at the top and 0.4% in the
+                                   tile at full load
+Worst drop, top                    9.99 mV (1.43%) VDD, 7.80 mV         T25
+                                   (1.11%) VSS
+Worst drop, tile                   2.63 mV (0.376%)                     run 11
+=================================  ===================================  ===========
+
+The sign-off configuration still feeds the rails at the points of the T25
+bump array, and 100 of its 150 points lie off the M9 straps of T27
+(Floorplan, section 10). The points must be written again for T27 before its
+drop is computed.
+
+6.4 Power
+---------
+
+The table gives the standard-cell power at TT of T27 with the tiles of
+run 13, with the bench's activity (``make power-top``). The SRAM is counted
+apart, at 2.96 mW from its Liberty view, an estimate, and is left out of the
+ratios.
+
+==========  ===========================================  ==========  ======  =====
+Scenario    Bench run                                    Power (mW)  Ratio   Limit
+==========  ===========================================  ==========  ======  =====
+Full load   ``workload``: all 64 inputs saturated        27.448      100%    --
+Idle        ``idle``: all ports up, no updates           3.445       12.6%   15%
+Partial     ``partial``: inputs and outputs 0 to 15      9.542       34.8%   35%
+==========  ===========================================  ==========  ======  =====
+
+At full load each tile takes 2.673 to 2.690 mW and the top's own cells
+5.996 mW. Under partial load the two tiles with active ports take 2.227 and
+2.215 mW and the six others 0.442 to 0.453 mW. Full load fell by 0.961 mW
+from T25 (28.409 mW), partial load by 0.955 mW (record 13).
+
+7 Test
+======
+
+7.1 Scan chains
+---------------
+
+Every level has 20 chains of at most 400 flops, within one level and one
+clock domain. The chains of a tile reach top-level ports directly. The
+table gives them.
+
+==========  ======  =========================================  ==================  ===========
+Level       Chains  Ports                                      Flops a chain       Run
+==========  ======  =========================================  ==================  ===========
+Tile k      20      ``scan_in[20k+j]``, ``scan_out[20k+j]``    256 to 257          run 13
+(0 to 7)                                                       (core_clk)
+Top         20      ``scan_in[160+j]``, ``scan_out[160+j]``    55 in chain 0       T27
+                                                               (axi_clk), 224 to
+                                                               225 in chains 1 to
+                                                               19 (core_clk)
+==========  ======  =========================================  ==================  ===========
+
+``scan_in`` and ``scan_out`` are 180 bits wide. Every scan flop of the kit
+that the chains use shifts out of its inverting output, so each stage
+inverts the data. The synchronizer flops of both resets are left out of the
+chains. Their order and inversions are those of the stitched netlist.
+
+7.2 Shift mode
+--------------
+
+The shift mode is constrained by ``constraints/sched_top_shift.sdc``, with
+the settings below.
+
+=========================  ===============================================
+Setting                    Value
+=========================  ===============================================
+Clocks                     ``clk`` and ``axi_clk`` at 10 ns (100 MHz),
+                           edges aligned, from the tester
+``scan_en``                1, which opens every clock gate
+``test_mode``              1 during test, so that the tester drives both
+                           resets past their synchronizers
+``rst_n``, ``axi_rst_n``   held inactive
+Port budgets               3 ns each way on every port
+Uncertainty, derates       as in the functional mode
+=========================  ===============================================
+
+In shift the routed top of T27 has +6,357.3 ps of setup slack at SS and
++15.1 ps of hold slack at FF, and the tile of run 13 +6,171.0 ps and
++2.5 ps, as the routed reports give them.
+
+8 SRAM and its test
+===================
+
+The ageing sweep keeps its ages in one SRAM for each class. The table gives
+the macro.
+
+=========================  ============================================
+Item                       Value
+=========================  ============================================
+Macro                      ``fakeram7_64x256``, 64 words of 256 bits
+Size                       33.25 x 46.8 um, pins on its left edge on M4,
+                           obstruction on M1 to M4
+Place (CLASSES = 1)        x 341.334, y 96.384, MY, under tile column 3
+                           (T27)
+Timing view                typical only (0.7 V, 25 C), used at SS and FF
+                           with a 10% derate
+Layout                     none in the kit, so the top GDS holds an empty
+                           cell of that name
+Power, sweeping            2.5 mW, an estimate
+Power, enable held low     0.2 mW, an estimate
+=========================  ============================================
+
+Every figure that rests on the SRAM's timing view or power is an estimate.
+The chip's GDS must take a macro of that name, size and pins in its place,
+and that macro's own views then replace the typical one.
+
+The SRAM test is in the RTL. Writing 1 to bit 0 of ``BIST_CONTROL`` (0x010)
+starts a March C- test of every SRAM at the next slot boundary, and
+``BIST_STATUS`` (0x014) shows busy, done and one fail bit for each SRAM.
+The test takes the SRAMs from the sweep while it runs and leaves every age
+at zero. The bench's ``bist`` run covers it on RTL and on the netlists.
+
+9 Number of classes
+===================
+
+``CLASSES`` is a parameter of both levels, set to 1, which comes nearest the
+planned tile size. The ports do not change with it, since every class field
+is 2 bits wide. Each class adds its own state in every tile and one SRAM in
+the spine. The table gives what a change would bring. Tile sides at 2 and
+3 classes are estimates scaled from the synthesized cell counts at the same
+72% utilization, and were not laid out. Those counts were synthesized while
+the busy select was still in the tile (about 4,400 cells at one class,
+record 13), so they overstate the tile.
+
+=======  =================  ======  =====================  ========================
+CLASSES  Tile cells         SRAMs   Tile side (um)         Place of the added SRAMs
+         (synthesized)
+=======  =================  ======  =====================  ========================
+1        32,566             1       85.104 (run 13)        --
+2        51,159, before     2       about 107, estimate    x 389.610, R0, under
+         the move                                          column 3, from the
+                                                           floorplan script
+3        68,266, before     3       about 124, estimate    under column 2
+         the move
+=======  =================  ======  =====================  ========================
+
+A change therefore gives a new outline, new pin places and a new bump
+array, and both levels are laid out and signed off again. The die height
+is two tiles, the spine (64.8 um) and the margins, about 283 um at 2
+classes and 316 um at 3 from the estimates above, and the width about twice
+that. The locked die-area goal of the top (125,100 um2) holds for one class
+only (T27: 114,970 um2). Each added SRAM adds 2.5 mW (estimate) to the IR
+analysis. The tile keeps 20 chains, of about 375 flops at 3 classes.
+
+10 Hand-off views
+=================
+
+``make handoff`` copies each level's views into ``build/handoff``. The
+Hand-off manifest lists them, with what each leaves out. Views are delivered
+only from the layouts of the release run, and record 12 gives the check
+that loads the top's views and compares them with the routed top.
+
+11 Open items
+=============
+
+The items below are open at tile run 13 and top run T27. Partial-load
+power, which was open at T25 (36.9% of full load), is no longer open: T27
+takes 34.8% against the limit of 35% (section 6.4).
+
+====  ==================================================  ===================================
+Item  Open item                                           State
+====  ==================================================  ===================================
+O1    Sign-off of tile run 13 and T27 by a run from a     in progress, verdict below
+      clean checkout
+O2    The top holds 42,830 standard cells in T27          open, the layout's buffers by kind
+      (21,990 at synthesis), against the plan's           and cause are given for T25 in
+      estimate of 25,000                                  record 11
+O3    The sign-off configuration feeds the IR analysis    open until ``make
+      at the bump points of the T25 die, 100 of 150       power-sources-top`` runs on T27
+      off the straps of T27                               (section 6.3)
+O4    The balanced views read -2.3 ps of hold at          open, the views' pessimism at the
+      ``scan_out[163]`` at FF, against +20.4 ps in the    outputs (section 3.2, record 12)
+      routed top
+O5    One extraction per level, used at every corner      see the Hand-off manifest
+O6    The constraints source the sign-off command's       see the Hand-off manifest
+      helper for the mean clock arrival
+O7    The SRAM has a typical timing view and no layout    estimates, section 8
+O8    Insertion delay at TT was not measured              SS and FF only (section 3.2)
+====  ==================================================  ===================================
+
+Sign-off verdict of tile run 13 and T27: to be filled from the release run.
