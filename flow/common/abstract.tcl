@@ -30,6 +30,11 @@ if {$tree_built} {
 # The source latency belongs to the level that instantiates the tile
 set_clock_latency -source 0 [all_clocks]
 
+# The level above applies its own uncertainty at the block's pins and to
+# the block's minimum period, so the views leave it out. With it, run 13's
+# view gave a minimum period of 969 ps, the 30 ps counted twice.
+set_clock_uncertainty 0 [all_clocks]
+
 set name $::env(DESIGN_NAME)
 write_timing_model $::env(ABSTRACT_DIR)/${name}_$::env(LAYOUT_CORNER).lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
