@@ -244,7 +244,9 @@ SIGNOFF_CONFIGS := signoff/sched_tile.toml signoff/sched_top.toml
 # whose misses are all listed as pending, still fails here.
 SIGNOFF_CHECKS := check-floorplan check-layout checks analysis analysis-bad
 
-# SIGNOFF_FLAGS passes --record, --release or both to every sign-off run
+# SIGNOFF_FLAGS passes --record or --release to every sign-off run. The
+# command takes one of the two in a run: a release compares its figures
+# with the record that an earlier run wrote.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(NUM_CORES)
 

@@ -18,55 +18,55 @@ fixed names into ``build/handoff/LEVEL`` and writes ``SHA256SUMS`` there.
 The target named in the table is the one that writes the view before it is
 copied.
 
-Views are delivered only from the layouts of the release run. The column
-of the commit and sign-off run is filled in from that run.
+The views below were built from a clean checkout of commit 24c8f88 by the
+final sign-off run (record 14), from tile run 13 and top run T27. The
+release run was not made, so no view is released yet.
 
 ================  ========================  =========================================  ==========================  ============================================
 View              Make target               Path in ``build/handoff``                  Commit and sign-off run     Leaves out
 ================  ========================  =========================================  ==========================  ============================================
-GDS, tile         ``gds-tile``              ``sched_tile/sched_tile.gds``              to be filled from the       metal fill
-                                                                                       release run
-GDS, top          ``gds-top``               ``sched_top/sched_top.gds``                to be filled from the       the SRAM's layout, which the kit lacks
-                                                                                       release run                 (``fakeram7_64x256`` is an empty cell),
+GDS, tile         ``gds-tile``              ``sched_tile/sched_tile.gds``              24c8f88, record 14          metal fill
+GDS, top          ``gds-top``               ``sched_top/sched_top.gds``                24c8f88, record 14          the SRAM's layout, which the kit lacks
+                                                                                                                   (``fakeram7_64x256`` is an empty cell),
                                                                                                                    metal fill and bumps. The tiles' GDS is
                                                                                                                    merged in.
-LEF, tile         ``abstract-tile``         ``sched_tile/sched_tile.lef``              to be filled from the       all but the outline, the pins (M3, M5),
-                                                                                       release run                 the M6 supply pins and an obstruction of
+LEF, tile         ``abstract-tile``         ``sched_tile/sched_tile.lef``              24c8f88, record 14          all but the outline, the pins (M3, M5),
+                                                                                                                   the M6 supply pins and an obstruction of
                                                                                                                    M1 to M6 over the whole tile, so antenna
                                                                                                                    data too
-LEF, top          ``abstract-top``          ``sched_top/sched_top.lef``                to be filled from the       all but the outline, the pins (M4, M7),
-                                                                                       release run                 the M9 supply pins and an obstruction of
+LEF, top          ``abstract-top``          ``sched_top/sched_top.lef``                24c8f88, record 14          all but the outline, the pins (M4, M7),
+                                                                                                                   the M9 supply pins and an obstruction of
                                                                                                                    M1 to M9 over the whole block, so antenna
                                                                                                                    data too
-Liberty, tile     ``abstract-tile``         ``sched_tile/sched_tile_slow.lib``,        to be filled from the       power (no leakage or internal power), and
-                                            ``_typical.lib``, ``_fast.lib``            release run                 input drivers, which are left out on
+Liberty, tile     ``abstract-tile``         ``sched_tile/sched_tile_slow.lib``,        24c8f88, record 14          power (no leakage or internal power), and
+                                            ``_typical.lib``, ``_fast.lib``                                        input drivers, which are left out on
                                                                                                                    purpose
-Liberty, top      ``abstract-top``          ``sched_top/sched_top_slow.lib``,          to be filled from the       power, and SRAM timing other than typical,
-                                            ``_typical.lib``, ``_fast.lib``            release run                 so every corner rests on its typical view.
+Liberty, top      ``abstract-top``          ``sched_top/sched_top_slow.lib``,          24c8f88, record 14          power, and SRAM timing other than typical,
+                                            ``_typical.lib``, ``_fast.lib``                                        so every corner rests on its typical view.
                                                                                                                    The four constant response outputs
                                                                                                                    (``s_axi_bresp``, ``s_axi_rresp``) have no
                                                                                                                    arc, and the asynchronous resets are
                                                                                                                    modelled as setup arcs.
-Netlist, tile     ``def-tile``              ``sched_tile/sched_tile.v``                to be filled from the       supply connections, and a description of
-                                                                                       release run                 the chains, whose order and inversions are
+Netlist, tile     ``def-tile``              ``sched_tile/sched_tile.v``                24c8f88, record 14          supply connections, and a description of
+                                                                                                                   the chains, whose order and inversions are
                                                                                                                    read from the netlist
-Netlist, top      ``def-top``               ``sched_top/sched_top.v``                  to be filled from the       supply connections, the modules of
-                                                                                       release run                 ``sched_tile`` (in the tile's netlist) and
+Netlist, top      ``def-top``               ``sched_top/sched_top.v``                  24c8f88, record 14          supply connections, the modules of
+                                                                                                                   ``sched_tile`` (in the tile's netlist) and
                                                                                                                    of the SRAM (no model is delivered), and a
                                                                                                                    description of the chains
-SPEF, tile        ``def-tile``              ``sched_tile/sched_tile.spef``             to be filled from the       every corner but one. A single extraction
-                                                                                       release run                 with the kit's one rule set stands for SS,
+SPEF, tile        ``def-tile``              ``sched_tile/sched_tile.spef``             24c8f88, record 14          every corner but one. A single extraction
+                                                                                                                   with the kit's one rule set stands for SS,
                                                                                                                    TT and FF alike.
-SPEF, top         ``def-top``               ``sched_top/sched_top.spef``               to be filled from the       the tiles' parasitics (read from the tile's
-                                                                                       release run                 SPEF for each ``u_tile_k``), and every
+SPEF, top         ``def-top``               ``sched_top/sched_top.spef``               24c8f88, record 14          the tiles' parasitics (read from the tile's
+                                                                                                                   SPEF for each ``u_tile_k``), and every
                                                                                                                    corner but one, as for the tile
-SDC, tile         constraints (copied)      ``sched_tile/sched_tile_func.sdc``,        to be filled from the       the helper that it sources for the mean
-                                            ``sched_tile/sched_tile_shift.sdc``        release run                 clock arrival, which is installed with the
+SDC, tile         constraints (copied)      ``sched_tile/sched_tile_func.sdc``,        24c8f88, record 14          the helper that it sources for the mean
+                                            ``sched_tile/sched_tile_shift.sdc``                                    clock arrival, which is installed with the
                                                                                                                    sign-off command
-SDC, top          constraints (copied)      ``sched_top/sched_top_func.sdc``,          to be filled from the       the same helper
-                                            ``sched_top/sched_top_shift.sdc``          release run
-Checksums         ``handoff``               ``sched_tile/SHA256SUMS``,                 to be filled from the       --
-                                            ``sched_top/SHA256SUMS``                   release run
+SDC, top          constraints (copied)      ``sched_top/sched_top_func.sdc``,          24c8f88, record 14          the same helper
+                                            ``sched_top/sched_top_shift.sdc``
+Checksums         ``handoff``               ``sched_tile/SHA256SUMS``,                 24c8f88, record 14          --
+                                            ``sched_top/SHA256SUMS``
 ================  ========================  =========================================  ==========================  ============================================
 
 The Liberty views are written at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
@@ -94,7 +94,6 @@ The views leave the gaps below, which the chip team must allow for.
 * The timing views hold no power data. Power and IR figures are in the
   Power and IR report.
 * No description of the scan chains is delivered beside the netlists.
-* The checks of record 12 found the views in ``build/handoff`` older than the
-  layouts of tile run 11 and top run T25. ``make handoff`` must be run
-  after the release run's layouts, and the views load check compared with
-  the routed top, before delivery.
+* ``make handoff`` ran in the final run (record 14) on tile run 13 and top
+  run T27. The views load check of record 12 was run on the same layouts
+  before that run, not on the copies in ``build/handoff``.
