@@ -54,13 +54,7 @@
       "+test=reset_axi",
       "+test=bist",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=idle_wake_held",
-      "+test=wake_same_slot",
-      "+test=last_cell_idle_tile",
-      "+test=reset_mid_packet",
-      "+test=visit_idle_output",
-      "+test=partial_spread"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

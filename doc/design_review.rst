@@ -124,7 +124,11 @@ update while its target output is held, a tile that becomes active in the
 slot of its first update, the last cell of a pair whose input tile copies
 nothing else, a core reset while pairs hold, a visit to an output of an idle
 tile, and a stale bit 0 at one, two and three classes showed no fault. The
-faults found are listed in the table that follows.
+faults found are listed in the table that follows. The bench's directed
+cases for them (``idle_wake_held``, ``wake_same_slot``,
+``last_cell_idle_tile`` and ``partial_spread`` in the ``packets`` run,
+``visit_idle_output`` in ``classes``, ``reset_mid_packet`` in ``resets``)
+each start from a core reset, and each can also be run alone by its name.
 
 ====  ======================================  ========  ==================================  ==========================
 Item  Failing case                            Severity  Fix                                 Covered by

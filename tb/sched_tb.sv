@@ -1491,6 +1491,15 @@ module sched_tb;
       axi_rst_n = 1;
     endtask
 
+    // Drain, then a core reset, so that the next directed case starts from
+    // reset pointers like a run of its own
+    task restart_core();
+      drain();
+      pulse_core_reset(CORE_RESET_CYCLES, 0.3);
+      wait_running();
+      wait_slots(4);
+    endtask
+
     task wait_running(int limit = 200);
       int waited;
       waited = 0;
@@ -3065,7 +3074,7 @@ module sched_tb;
     endtask
 
     task run_idle_wake_held();
-      cycle_limit = 30000;
+      cycle_limit = cycle_count + 30000;
       set_link(1, 1, 1, 1);
 
       // Holder in tile 1, output in tile 4, wakers in tiles 6 and 7
@@ -3171,7 +3180,7 @@ module sched_tb;
     endtask
 
     task run_wake_same_slot();
-      cycle_limit = 20000;
+      cycle_limit = cycle_count + 20000;
       set_link(1, 1, 1, 1);
 
       // Earlier input in tile 1, output in tile 3, wakers in tile 5
@@ -3251,7 +3260,7 @@ module sched_tb;
     endtask
 
     task run_last_cell_idle_tile();
-      cycle_limit = 20000;
+      cycle_limit = cycle_count + 20000;
 
       // Holder in tile 2, output in tile 5, waiters in tiles 7 and 0
       last_cell_release(19, 44, 6, '{57}, 1);
@@ -3342,7 +3351,7 @@ module sched_tb;
     endtask
 
     task run_reset_mid_packet();
-      cycle_limit = 30000;
+      cycle_limit = cycle_count + 30000;
       set_link(1, 1, 1, 1);
       for (int phase = 0; phase < SLOT_CYCLES; phase++)
         reset_held(phase, 1, 0.3);
@@ -3410,9 +3419,28 @@ module sched_tb;
       require_no_target(tile_inputs(o / 8), v - 7, last + 3, "the owner of the visited output");
     endtask
 
+    // Inputs 53 and 57 are refused at o by holder 59 before V, withdraw and
+    // come back aged after V, once the setter has left the pointer at 50 to
+    // 53. Input 53 is then the first aged input at or after the pointer, and
+    // 57 the next. Age limit 1.
+    task visit_aged_pointer(int o, int setter);
+      int v;
+      v = visit_from(o, current_slot() + 8);
+      arrive(58, 0, o, 1, v - 4);
+      arrive(59, 0, o, 4, v - 3);
+      arrive(53, 0, o, 1, v - 3);
+      arrive(57, 0, o, 1, v - 3);
+      plan_flush(53, o, v - 1);
+      plan_flush(57, o, v - 1);
+      arrive(setter, 0, o, 1, v + 1);
+      arrive(53, 0, o, 1, v + 2);
+      arrive(57, 0, o, 1, v + 2);
+      expect_grants(o, v - 3, '{58, 59, 59, 59, 59, setter, 53, 57, -1});
+    endtask
+
     task run_visit_idle_output();
       int aged_before;
-      cycle_limit = 30000;
+      cycle_limit = cycle_count + 30000;
       set_link(1, 1, 1, 1);
       axi_write(ADDR_AGE_LIMIT, 1);
 
@@ -3430,6 +3458,8 @@ module sched_tb;
       visit_held(54, '{24, 30, 31, 3}, 0);
       probe_visit(14, 40, 41, 42, 1, 1);
       probe_visit(46, 10, 11, 12, 0, 0);
+      for (int tile = 0; tile < 8; tile++)
+        visit_aged_pointer(8 * tile + 7, 49 + tile % 4);
       if (models[0].aged_grants - aged_before < 7)
         fail($sformatf("%0d grants to aged inputs, expected 7", models[0].aged_grants - aged_before));
       drain();
@@ -3444,7 +3474,7 @@ module sched_tb;
     // tiles 2 to 7 are held while those tiles' inputs are idle. Inputs of
     // these tiles then wake up with packets for held outputs.
     task run_partial_spread();
-      cycle_limit = 12000;
+      cycle_limit = cycle_count + 12000;
       set_link(1, 2, 1, LAST_WINDOW);
       flow_backlog         = 2;
       random_in_low        = 0;
@@ -3598,11 +3628,29 @@ module sched_tb;
       "workload":            tests.run_workload();
       "idle":                tests.run_idle();
       "partial":             tests.run_partial();
-      "packets":             tests.run_packets();
-      "classes":             tests.run_classes();
+      "packets":             begin
+                               tests.run_packets();
+                               tests.restart_core();
+                               tests.run_idle_wake_held();
+                               tests.restart_core();
+                               tests.run_wake_same_slot();
+                               tests.restart_core();
+                               tests.run_last_cell_idle_tile();
+                               tests.restart_core();
+                               tests.run_partial_spread();
+                             end
+      "classes":             begin
+                               tests.run_classes();
+                               tests.restart_core();
+                               tests.run_visit_idle_output();
+                             end
       "ageing":              tests.run_ageing();
       "axi":                 tests.run_axi();
-      "resets":              tests.run_resets();
+      "resets":              begin
+                               tests.run_resets();
+                               tests.restart_core();
+                               tests.run_reset_mid_packet();
+                             end
       "reset_axi":           tests.run_reset_axi();
       "bist":                tests.run_bist();
       "random":              tests.run_random();
