@@ -102,12 +102,12 @@ record 09).
 Item  Failing case                            Severity  Fix                                 Covered by
 ====  ======================================  ========  ==================================  ==========================
 L1    Partial load takes 39.5% of full-load   high      The grant copy is gated by source   ``make power-top``
-      power and idle 17.1%: idle tiles clock            tile and its hold bits isolated;    (idle 13.0%, partial
-      their whole grant copy every slot, the            the spine columns and the east      36.9%: the partial-load
-      spine columns and east registers clock            registers are gated by tile under   limit is still missed,
-      all lanes for two active tiles, and the           root gates; the status valid bits   see signoff/pending)
-      tiles' clock gates hang on spread leaf            hang on group gates; the tile's
-      buffers that always toggle                        clock gates stand fixed at its
+      power and idle 17.1%: idle tiles clock            tile and its hold bits isolated;    (T25: idle 13.0%,
+      their whole grant copy every slot, the            the spine columns and the east      partial 36.9%; after
+      spine columns and east registers clock            registers are gated by tile under   the busy beat of
+      all lanes for two active tiles, and               root gates; the status valid bits   section 5, T27: idle
+      the tiles' clock gates hang on spread             hang on group gates; the tile's     12.6%, partial 34.8%)
+      leaf buffers that always toggle                   clock gates stand fixed at its
                                                         clock pin
 ====  ======================================  ========  ==================================  ==========================
 

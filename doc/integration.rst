@@ -293,30 +293,25 @@ rail (5 columns of 3 straps). The chip connects its bumps to them.
 6.3 IR analysis
 ---------------
 
-The static drop was last computed by the sign-off command on T25 with tile
-run 11, with ideal supplies at the points of each rail's M9 straps inside its
-bumps, 75 points a rail. The table gives the figures that it assumed and
-found (Power and IR report, section 2). T27 and tile run 13 have not been
-analysed outside the release run, whose figures replace these (section 11).
+The static drop was computed by the sign-off command on T27 with tile run
+13 (record 14), with ideal supplies at the points of each rail's M9 straps
+inside its bumps, 75 points a rail. The table gives the figures that it
+assumed and found (Power and IR report, section 2).
 
 =================================  ===================================  ===========
 Figure                             Value                                Run
 =================================  ===================================  ===========
 Supply                             0.70 V at TT                         --
-Power at full load                 33.4 mW (tiles at 2.79 mW each,      T25, run 11
-                                   SRAM 2.5 mW, an estimate)
+Power at full load                 32.41 mW (tiles at 2.654 mW each,    T27, run 13
+                                   SRAM from its view, an estimate)
 Limit                              3% at 1.25 times full load, taken    --
                                    as 2.0% at the top and 0.4% in the
                                    tile at full load
-Worst drop, top                    9.99 mV (1.43%) VDD, 7.80 mV         T25
-                                   (1.11%) VSS
-Worst drop, tile                   2.63 mV (0.376%)                     run 11
+Worst drop, top                    11.24 mV (1.606%) VDD, 6.99 mV       T27
+                                   (0.998%) VSS
+Worst drop, tile                   2.93 mV (0.419%) VDD, over its       run 13
+                                   share, 2.19 mV (0.313%) VSS
 =================================  ===================================  ===========
-
-The sign-off configuration still feeds the rails at the points of the T25
-bump array, and 100 of its 150 points lie off the M9 straps of T27
-(Floorplan, section 10). The points must be written again for T27 before its
-drop is computed.
 
 6.4 Power
 ---------
@@ -456,9 +451,11 @@ analysis. The tile keeps 20 chains, of about 375 flops at 3 classes.
 =================
 
 ``make handoff`` copies each level's views into ``build/handoff``. The
-Hand-off manifest lists them, with what each leaves out. Views are delivered
-only from the layouts of the release run, and record 12 gives the check
-that loads the top's views and compares them with the routed top.
+Hand-off manifest lists them, with what each leaves out. The views of
+record 14 come from commit 24c8f88; none is released yet. Record 12 gives
+the check that loads the top's views and compares them with the routed
+top. The timing views are written without clock uncertainty, which the
+level that reads them applies.
 
 11 Open items
 =============
@@ -470,22 +467,28 @@ takes 34.8% against the limit of 35% (section 6.4).
 ====  ==================================================  ===================================
 Item  Open item                                           State
 ====  ==================================================  ===================================
-O1    Sign-off of tile run 13 and T27 by a run from a     in progress, verdict below
-      clean checkout
-O2    The top holds 42,830 standard cells in T27          open, the layout's buffers by kind
+O1    Sign-off of tile run 13 and T27 from a clean        SIGNOFF FAIL at both levels
+      checkout (record 14)                                (below)
+O2    The tile's static VDD drop is 0.419% against its    open, ``signoff/pending``
+      share of 0.4%
+O3    The setup repair left ``status_voq[378]`` without   open, ``signoff/pending``
+      a port buffer
+O4    Flat timing at SS reads -20.6 ps on 20 tile scan    open, ``signoff/pending``
+      outputs in the functional mode
+O5    The top holds 42,830 standard cells in T27          open, the layout's buffers by kind
       (21,990 at synthesis), against the plan's           and cause are given for T25 in
       estimate of 25,000                                  record 11
-O3    The sign-off configuration feeds the IR analysis    open until ``make
-      at the bump points of the T25 die, 100 of 150       power-sources-top`` runs on T27
-      off the straps of T27                               (section 6.3)
-O4    The balanced views read -2.3 ps of hold at          open, the views' pessimism at the
+O6    The balanced views read -2.3 ps of hold at          open, the views' pessimism at the
       ``scan_out[163]`` at FF, against +20.4 ps in the    outputs (section 3.2, record 12)
       routed top
-O5    One extraction per level, used at every corner      see the Hand-off manifest
-O6    The constraints source the sign-off command's       see the Hand-off manifest
+O7    One extraction per level, used at every corner      see the Hand-off manifest
+O8    The constraints source the sign-off command's       see the Hand-off manifest
       helper for the mean clock arrival
-O7    The SRAM has a typical timing view and no layout    estimates, section 8
-O8    Insertion delay at TT was not measured              SS and FF only (section 3.2)
+O9    The SRAM has a typical timing view and no layout    estimates, section 8
+O10   Insertion delay at TT was not measured              SS and FF only (section 3.2)
 ====  ==================================================  ===================================
 
-Sign-off verdict of tile run 13 and T27: to be filled from the release run.
+The sign-off runs of record 14 end in ``SIGNOFF FAIL sched_tile: 28
+passed; failed: ir`` and ``SIGNOFF FAIL sched_top: 27 passed; failed:
+design, electrical, levels``. The top's bench list was brought back to 12
+runs after that run. No release has been made.

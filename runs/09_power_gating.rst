@@ -3,9 +3,9 @@
 .. Idle and partial-load power on the routed levels
 .. --------------------------------------------------------------------------
 
-#########################################
+##########################################
 Run 09: idle and partial-load power gating
-#########################################
+##########################################
 
 1 Starting point
 ================

@@ -89,7 +89,8 @@ smaller core of 307 rows by 1,535 sites, from netlists of 31,955 cells
 (4,090 um2) and 32,566 cells (4,121 um2). Run 13 builds its clock tree from
 the three smallest buffers and gives the age bus's select fields 500 ps,
 and its netlist was synthesized again with that budget. Their cell counts are 37,964
-and 38,497. Run 13 is the tile of the final sign-off run.
+and 38,497. Run 13 is the tile of the final sign-off run (record 14),
+rebuilt from a clean checkout with the same result.
 
 2 Top level
 ===========
@@ -154,4 +155,5 @@ T26 and T27 are built on tile runs 12 and 13, on the die of 479.52 x
 2,949 um2 with the busy select (record 13). T27's overflow counts tracks
 over the adjusted capacity on 5,382 gcell edges, all with free tracks left.
 Its detailed route took 24 minutes against T26's 8, and ended with no
-violation. T27 is the top of the final sign-off run.
+violation. T27 is the top of the final sign-off run (record 14), rebuilt
+from a clean checkout to the same netlist.
