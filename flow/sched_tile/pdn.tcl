@@ -33,6 +33,18 @@ add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 7.2 -offs
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 7.2 -offset 1.8 \
     -extend_to_boundary
 
+# The clock gates and the root of the tree sit in a box at the clock pin
+# (clock_gates.tcl), midway between two straps of the pitch above. With no
+# strap there, their current ran 3.6 um along the M1 and M2 rails, and the
+# tile's drop on VDD was 0.419% at a root buffer in tile run 13. One more
+# pair of M5 straps is centred on the clock pin's column.
+set clock_x [lindex [[[ord::get_db_block] findBTerm clk] getFirstPinLocation] 1]
+set dbu     [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core_x  [[[ord::get_db_block] getCoreArea] xMin]
+set clock_offset [expr {double($clock_x - $core_x) / $dbu - (0.12 + 0.072) / 2}]
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 \
+    -offset $clock_offset -number_of_straps 1
+
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
