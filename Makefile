@@ -134,11 +134,12 @@ sched_top_TYPICAL_VIEWS := $(TILE_DIR)/views/sched_tile_typical.lib $(SRAM_LIB)
 TOP_FLOORPLAN_FILES := $(addprefix flow/sched_top/,geometry.tcl outline.tcl floorplan.tcl pins.tcl \
                        keepouts.tcl pdn.tcl) flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TILE_VIEWS)
 TOP_PLACE_FILES     := flow/common/scan_stitch.tcl flow/sched_top/regions.tcl flow/sched_top/repair.tcl \
-                       flow/common/scan_enable.tcl tools/top_layout.mk tools/top_repair_rules.tcl
+                       flow/sched_top/held_inputs.tcl flow/sched_top/port_buffers.tcl tools/top_layout.mk \
+                       tools/top_repair_rules.tcl
 TOP_CTS_FILES       := flow/common/post_cts.tcl flow/sched_top/clock_prepare.tcl flow/sched_top/clock_finish.tcl \
                        tools/top_layout.mk
 TOP_ROUTE_FILES     := flow/sched_top/route.tcl flow/sched_top/route_scan_enable.tcl \
-                       flow/common/scan_enable.tcl flow/sched_top/layer_rc.tcl tools/top_layout.mk \
+                       flow/sched_top/held_inputs.tcl flow/sched_top/layer_rc.tcl tools/top_layout.mk \
                        tools/top_route_repair.tcl
 
 $(eval $(call synthesis_rules,sched_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),CLASSES=$(CLASSES),sched_tile,$(SLOW_LIBS) $(SRAM_LIB)))

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # repair.tcl
-# Scan enable tree and setup repair on the legal placement
+# Held inputs, setup repair and port buffers on the legal placement
 # ----------------------------------------------------------------------------
 
 # The detailed placement step does not read the flow's list of barred cells,
@@ -9,10 +9,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Scan enable
+# Nets behind the held inputs
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. common scan_enable.tcl]
+source [file join [file dirname [info script]] held_inputs.tcl]
 
 # ----------------------------------------------------------------------------
 # Setup
@@ -22,6 +22,13 @@ source [file join [file dirname [info script]] .. common scan_enable.tcl]
 # spine and port wires are buffered here already, so that the tree is built
 # on a placement that meets its paths.
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -verbose
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] port_buffers.tcl]
+port_buffers BUFx2_ASAP7_75t_R
 
 detailed_placement
 check_placement -verbose
