@@ -80,6 +80,54 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# AXI tree delay
+# ----------------------------------------------------------------------------
+
+# The two clocks are synchronous, with their rising edges aligned at the
+# ports (specification, section 3), but the tree builder builds each tree
+# on its own. The AXI tree, with few registers, ended some 280 ps ahead of
+# the core tree at SS (T25: mean register latency 322 ps against 600 ps),
+# so every path from an AXI register to a core register needed hold
+# buffers (1,650 on the counters' clear alone) and the reads lost that much
+# setup. Buffers are put in at the axi_clk port, one at a time, for as long
+# as each brings the two mean latencies at SS nearer.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_gap {} {
+  expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}
+}
+
+set axi_port  [$block findBTerm axi_clk]
+lassign [$axi_port getFirstPinLocation] found port_x port_y
+set dbu       [[ord::get_db] getDbuPerMicron]
+set core      [$block getCoreArea]
+set gap       [clock_gap]
+set step      30.0
+set added     0
+utl::info FLW 951 [format "AXI tree %.1f ps ahead of the core tree at SS." $gap]
+while {$gap > $step / 2 && $added < 24} {
+  set net [$axi_port getNet]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double([$core yMin]) / $dbu + 1.0 + 0.3 * $added}]] \
+    -buffer_name axi_clock_delay -net_name axi_clock_delay]
+  incr added
+  estimate_parasitics -placement
+  set left [clock_gap]
+  set step [expr {max(5.0, $gap - $left)}]
+  set gap $left
+  utl::info FLW 952 [format "AXI tree delay buffer %d: %.1f ps ahead." $added $gap]
+}
+foreach net [$block getNets] {
+  if {[string match axi_clock_delay* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+utl::info FLW 953 [format "AXI tree delayed by %d buffers, %.1f ps ahead of the core tree at SS." $added $gap]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
