@@ -47,8 +47,25 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set axi_outside  [at_mean_arrival axi_clk]
+
+# In the top's layout the tiles are macros, whose registers take no part in
+# the mean. A flat session of the top with the tiles' netlists
+# (scripts/flat_timing) would count them, so it names in ::port_reference
+# the register that the top alone takes here, which is kept in
+# ::port_reference_taken.
+proc port_reference {clock} {
+    if {[info exists ::port_reference($clock)]} {
+        return [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+    }
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at >= 0} {
+        set ::port_reference_taken($clock) [get_full_name [lindex $words $at+1]]
+    }
+    return $words
+}
+set core_outside [port_reference core_clk]
+set axi_outside  [port_reference axi_clk]
 
 set status_inputs [get_ports {status_valid* status_class* status_voq* status_set* status_last*}]
 set grant_outputs [get_ports {grant_valid* grant_class* grant_input*}]

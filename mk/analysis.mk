@@ -236,9 +236,20 @@ FLAT_DIR   := $(ANALYSIS_DIR)/flat_timing
 FLAT_PATHS := 10
 FLAT_BAD   := tests/cases/flat_timing_uncertainty.sdc
 
-# One session
+# The top's database and the tiles' timing views, for the register from
+# which the top alone counts its port budgets
+ANALYSIS_TILE_VIEWS ?= $(TILE_DIR)/views
+TOP_LAYOUT_DB := $(if $(filter %.v,$(TOP_LAYOUT_SOURCE)),$(TOP_LAYOUT_SOURCE:.v=.odb),$(TOP_LAYOUT_SOURCE))
+
+# One session, after one of the top alone that names its port reference
 #   $(1) mode, $(2) corner, $(3) extra constraints, $(4) report
 define flat_timing
+REFERENCE_LIBS='$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS)) $(SRAM_LIB) $(ANALYSIS_TILE_VIEWS)/sched_tile_$(2).lib' \
+REFERENCE_DB=$(TOP_LAYOUT_DB) REFERENCE_SPEF=$(TOP_LAYOUT_DIR)/sched_top.spef \
+REFERENCE_SDC=constraints/sched_top_$(1).sdc REFERENCE_FILE=$(FLAT_DIR)/reference_$(1)_$(2).tcl \
+FLAT_TREE_BUILT=$(TOP_TREE_BUILT) \
+$(call analysis_timer,scripts/flat_timing/port_reference.tcl,$(FLAT_DIR)/reference_$(1)_$(2).log) \
+&& FLAT_REFERENCE=$(FLAT_DIR)/reference_$(1)_$(2).tcl \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_PATHS=$(FLAT_PATHS) \
 FLAT_LIBS='$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS)) $(SRAM_LIB)' \
 FLAT_NETLISTS='$(TILE_ROUTED_NETLIST) $(TOP_LAYOUT_DIR)/sched_top.v' FLAT_TOP=sched_top \
@@ -256,8 +267,8 @@ flat-timing: $(TOP_LAYOUT_DIR)/sched_top.v
 	@status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	    case $$corner in \
-	        slow) $(call flat_timing,$$mode,slow,,$(FLAT_DIR)/$${mode}_$$corner.rpt) || status=1 ;; \
-	        fast) $(call flat_timing,$$mode,fast,,$(FLAT_DIR)/$${mode}_$$corner.rpt) || status=1 ;; \
+	        slow) $(call flat_timing,$${mode},slow,,$(FLAT_DIR)/$${mode}_$$corner.rpt) || status=1 ;; \
+	        fast) $(call flat_timing,$${mode},fast,,$(FLAT_DIR)/$${mode}_$$corner.rpt) || status=1 ;; \
 	    esac; \
 	    sed -n '/^Flat timing/,$$p' $(FLAT_DIR)/$${mode}_$$corner.rpt | tee -a $(FLAT_DIR)/flat_timing.txt; \
 	    grep -q '^FLAT TIMING PASS' $(FLAT_DIR)/$${mode}_$$corner.rpt || status=1; \

@@ -45,6 +45,13 @@ foreach instance [env_list FLAT_BLOCKS] {
     read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
 }
 
+# The port budgets count from the register that the top alone takes, which
+# port_reference.tcl found with the tiles as macros
+source $::env(FLAT_REFERENCE)
+foreach clock [array names ::port_reference] {
+    puts "Port reference of $clock: $::port_reference($clock)"
+}
+
 set clock_tree_built $::env(FLAT_TREE_BUILT)
 foreach sdc [env_list FLAT_SDC] {
     read_sdc $sdc
