@@ -75,7 +75,7 @@ TILE_PLACE_FILES     := flow/common/scan_stitch.tcl flow/sched_tile/clock_gate_c
                         flow/sched_tile/clock_gates.tcl flow/sched_tile/clock_gates_freeze.tcl \
                         flow/common/scan_enable.tcl
 TILE_CTS_FILES       := flow/common/post_cts.tcl
-TILE_ROUTE_FILES     :=
+TILE_ROUTE_FILES     := flow/common/recover_leakage.tcl
 
 $(eval $(call synthesis_rules,sched_tile,$(TILE_SYNTH),$(TILE_RTL),$(TILE_SDC),CLASSES=$(CLASSES),,$(SLOW_LIBS)))
 $(eval $(call layout_rules,sched_tile,$(TILE_DIR),flow/sched_tile/config.mk,$(TILE_NETLIST),$(TILE_SDC),$(TILE_FLOORPLAN_FILES),$(TILE_PLACE_FILES),$(TILE_CTS_FILES),$(TILE_ROUTE_FILES)))
@@ -139,7 +139,8 @@ TOP_PLACE_FILES     := flow/common/scan_stitch.tcl flow/sched_top/regions.tcl fl
 TOP_CTS_FILES       := flow/common/post_cts.tcl flow/sched_top/clock_prepare.tcl flow/sched_top/clock_finish.tcl \
                        tools/top_layout.mk
 TOP_ROUTE_FILES     := flow/sched_top/route.tcl flow/sched_top/route_scan_enable.tcl \
-                       flow/sched_top/held_inputs.tcl flow/sched_top/layer_rc.tcl tools/top_layout.mk \
+                       flow/sched_top/held_inputs.tcl flow/common/recover_leakage.tcl flow/sched_top/layer_rc.tcl \
+                       tools/top_layout.mk \
                        tools/top_route_repair.tcl
 
 $(eval $(call synthesis_rules,sched_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),CLASSES=$(CLASSES),sched_tile,$(SLOW_LIBS) $(SRAM_LIB)))
@@ -335,7 +336,7 @@ release:
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    log=$(BUILD)/release_$$(basename $$config .toml).log; \
-	    signoff run $$config --release 2>&1 | tee $$log; \
+	    signoff run $$config -j $(SIGNOFF_CORES) --release 2>&1 | tee $$log; \
 	    echo "$$(basename $$config .toml): $$(tail -1 $$log)" >> $(RELEASE_VERDICTS); \
 	    tail -1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \

@@ -96,3 +96,8 @@ export HOLD_SLACK_MARGIN   = 10
 # the tiles. M1 carries only the cells' pins and rails.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
+
+# Cells on paths with more than 20 ps of setup slack on the global routes
+# take higher threshold voltages, for leakage
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/recover_leakage.tcl
+export LEVEL_RECOVER_MARGIN  = 20

@@ -99,6 +99,10 @@ export MAX_ROUTING_LAYER   = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_scan_enable.tcl
 
+# After that repair, cells on paths with more than 20 ps of setup slack on
+# the global routes take higher threshold voltages, for leakage
+export LEVEL_RECOVER_MARGIN  = 20
+
 # The merge takes the tile's GDS. The SRAM has no layout in the kit, only its
 # abstract.
 export GDS_ALLOW_EMPTY     = fakeram7_64x256

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # route_scan_enable.tcl
-# Nets behind the held inputs repaired again on the global routes
+# Nets behind the held inputs repaired again on the global routes, then
+# leakage recovery
 # ----------------------------------------------------------------------------
 
 # The global routes change the wires of the scan enable and test_mode nets,
@@ -13,3 +14,9 @@ source [file join [file dirname [info script]] held_inputs.tcl]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Leakage
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common recover_leakage.tcl]
