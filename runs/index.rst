@@ -38,6 +38,9 @@ Run  Core (um)  Stage       WNS     TNS    Hold    Overflow  DRC   Area (um2)   
 11   87.75      GDS         +6.4    0      +8.0    --        0     5,508 (71.5%)   10_signoff
 12   82.89      GDS         +9.2    0      +5.9    --        0     5,029 (73.2%)   13_busy_beat
 13   82.89      GDS         +4.6    0      +2.5    10        0     5,050 (73.5%)   13_busy_beat
+14   82.89      GDS         +2.1    0      +4.4    8         0     5,046 (73.4%)   15_closure_fixes
+15   82.89      GDS         -0.7    -0.7   +5.8    --        0     5,046 (73.4%)   15_closure_fixes
+16   82.89      GDS         +1.1    0      +5.8    --        0     5,046 (73.4%)   15_closure_fixes
 ===  =========  ==========  ======  =====  ======  ========  ====  ==============  ==========
 
 The figures come from these commands:
@@ -92,6 +95,12 @@ and its netlist was synthesized again with that budget. Their cell counts are 37
 and 38,497. Run 13 is the tile of the final sign-off run (record 14),
 rebuilt from a clean checkout with the same result.
 
+Runs 14 to 16 build the same netlist (38,516 cells) with the pair of M5
+straps over the clock gates (record 15). Run 15 adds the leakage recovery
+at global route in its first form, and run 16 in its final form, which
+also watches the cells that drive a raised cell. A run with the first form
+at a margin of 35 ps in place of 20 gave -0.5 ps and is not numbered.
+
 2 Top level
 ===========
 
@@ -140,6 +149,9 @@ T24  GDS           routed     +18.7   0         +15.0  --        0      39,723 (
 T25  GDS           routed     +15.3   0         +15.2  --        0      38,964 (58.5%)  10_signoff
 T26  GDS           routed     +17.1   0         +14.8  --        0      39,016 (57.8%)  13_busy_beat
 T27  GDS           routed     +13.6   0         +15.1  6,574     0      42,830 (58.1%)  13_busy_beat
+T28  GDS           routed     -5.4    -5.4      +15.0  --        0      40,472 (57.9%)  15_closure_fixes
+T29  GDS           routed     -5.0    -5.0      +15.1  4,560     0      40,470 (57.9%)  15_closure_fixes
+T30  GDS           routed     +15.0   0         +15.2  --        0      40,919 (57.9%)  15_closure_fixes
 ===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
 
 The figures come from these commands: placement from ``make report-top``,
@@ -157,3 +169,9 @@ over the adjusted capacity on 5,382 gcell edges, all with free tracks left.
 Its detailed route took 24 minutes against T26's 8, and ended with no
 violation. T27 is the top of the final sign-off run (record 14), rebuilt
 from a clean checkout to the same netlist.
+
+T28 to T30 are built on tile runs 14, 14 and 16 with the fixes of record
+15: port buffers and the AXI tree delay (T28), the repair of the held
+inputs' nets (T29) and the leakage recovery (T30). The setup of T28 and
+T29 in the table is the flow's report on a tile scan output; sign-off
+read T29 at +11.8 ps.
