@@ -295,7 +295,12 @@ into the sign-off configuration from the same derivation as the floorplan,
 and the floorplan check holds them to the layout's straps (section 10).
 
 The static drop is limited to 2.0% of the supply at the top and 0.4% inside
-the tile.
+the tile. The tile's own grid has M1 and M2 rails on every row, M5 and M6
+strap pairs every 7.2 um, and one more M5 pair centred on the clock pin's
+column (``flow/sched_tile/pdn.tcl``), over the box of clock gates and root
+buffers that ``flow/sched_tile/clock_gates.tcl`` places there. Without
+that pair the tile dropped 0.419% on VDD at its clock root (tile run 13);
+with it, 0.218% (tile run 14, record 15).
 
 8 Placement regions
 ===================

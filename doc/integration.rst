@@ -17,11 +17,11 @@ block of 479.52 x 239.76 um that contains eight copies of the hardened tile
 registers and the SRAM test. ``CLASSES`` is 1. The chip places the block
 as a whole, with the tiles already placed inside it.
 
-The figures in this document come from the layouts of tile run 13 and top
-run T27, which hold the busy select in the top (Scheduler specification,
-section 2.2). Their sign-off run from a clean checkout is in progress, and
-its verdict belongs in section 11. Each table names the run that gave its
-figures.
+The figures in this document come from the layouts of tile run 16 and top
+run T30 (record 15), which hold the busy select in the top (Scheduler
+specification, section 2.2), unless a table names another run. Their
+sign-off run from a clean checkout is record 16, and its verdict is in
+section 11. Each table names the run that gave its figures.
 
 Function, ports, timing windows and registers are given in the Interface
 document. Sizes and their derivation are given in the Floorplan document.
@@ -113,29 +113,36 @@ Port           Clock         Period    Source
 
 The block times every path between the two clocks as synchronous, with the
 rising edges aligned at its two pins. With aligned edges the paths between
-the domains have at least 104.7 ps of setup slack at SS and 87.0 ps of hold
-slack at FF at T27, uncertainty included. Skew between the two pins spends
-that slack in one direction or the other, so it must stay below 87 ps.
+the domains have at least 58.0 ps of setup slack at SS and 49.5 ps of hold
+slack at FF at T30, uncertainty included (a flat session of the routed top
+with the tiles' views, the method of record 12). Skew between the two pins
+spends that slack in one direction or the other, so it must stay below
+49 ps.
+
+Inside the block the AXI tree is delayed at the ``axi_clk`` pin by a chain
+of BUFx4 cells, six in T30, so that its registers are clocked with the core
+registers (record 15). Without it the AXI tree ended about 200 ps ahead of
+the core tree at SS.
 
 3.2 Insertion delay
 -------------------
 
 The block's own tree delays each clock from its pin to the registers. The
 table gives the clock latency at the registers behind the ports, from the
-pin, with the 5% OCV derates (early 0.95, late 1.05), at T27 with tile run
-13. Times are in ps.
+pin, with the 5% OCV derates (early 0.95, late 1.05), at T30 with tile run
+16. Times are in ps.
 
 ===============================  ==========  =========  ======  ===============  ======  ===============
 Registers behind                 Clock       Registers  SS      SS range         FF      FF range
                                                         mean                     mean
 ===============================  ==========  =========  ======  ===============  ======  ===============
-``status_*`` inputs              core_clk    704        544.1   484.2 to 598.2   306.0   274.4 to 342.4
-``status_ready``                 core_clk    1          539.3   499.4 to 579.2   300.7   278.8 to 322.7
-``grant_*``                      core_clk    576        543.2   498.6 to 587.8   316.4   287.3 to 344.7
-``s_axi_*`` inputs               axi_clk     21         325.9   304.9 to 347.1   187.4   174.9 to 200.2
-``s_axi_*`` outputs              axi_clk     36         326.0   303.5 to 347.7   187.6   173.6 to 200.8
-All registers of the top         core_clk    --         544.8   --               312.5   --
-All registers of the top         axi_clk     --         326.0   --               187.0   --
+``status_*`` inputs              core_clk    704        539.7   483.1 to 605.1   294.0   259.1 to 335.5
+``status_ready``                 core_clk    1          541.5   505.4 to 577.5   288.8   270.0 to 307.5
+``grant_*``                      core_clk    576        556.5   507.7 to 600.9   305.7   276.0 to 331.7
+``s_axi_*`` inputs               axi_clk     21         534.8   500.1 to 570.0   292.2   273.0 to 311.4
+``s_axi_*`` outputs              axi_clk     36         534.3   499.8 to 570.0   292.1   273.0 to 311.3
+All registers of the top         core_clk    --         545.8   --               300.0   --
+All registers of the top         axi_clk     --         534.5   --               291.7   --
 ===============================  ==========  =========  ======  ===============  ======  ===============
 
 The port budgets of section 5 count from the mean arrival at the block's
@@ -145,22 +152,26 @@ at the far end of each port path, by the mean of the table at each corner.
 The timing views give the spread of the same delays, without the derates,
 as the minimum and maximum clock tree paths of ``clk`` and ``axi_clk``,
 which a chip tree builder can take as the pins' insertion delay. At a clock
-slew of 0 ps the views of T27 give ``clk`` 444.9 to 540.7 ps at SS and 242.7
-to 320.9 ps at FF, and ``axi_clk`` 285.2 to 296.3 ps and 166.1 to 179.2 ps.
+slew of 0 ps the views of T30 give ``clk`` 438.9 to 575.6 ps at SS and 239.3
+to 317.7 ps at FF, and ``axi_clk`` 493.4 to 509.9 ps and 270.2 to 284.7 ps.
 Timed with the clock ideal at the block's pins instead, the views miss the
-budgets by up to 515.6 ps at SS (record 12).
+budgets by some 500 ps at SS (record 12, on T27).
 
 Balanced to the mean arrivals above, the views agree with the routed top
-within 3 ps at the inputs and are 7 to 38 ps more pessimistic at the
-outputs, because the routed top credits the clock path that a port's
-register shares with the reference register and a view cannot. At FF the
-hold slack of ``scan_out[163]`` reads -2.3 ps in the views against +20.4 ps
-in the routed top of T27 (record 12). A chip that times the block from its
-views must allow for that margin or take the routed top's figure.
+within 3 ps at the inputs and are 5 to 62 ps more pessimistic at the
+outputs on T30, because the routed top credits the clock path that a
+port's register shares with the reference register and a view cannot. At
+SS the setup slack of the scan outputs reads -0.5 ps in the views against
++32.3 ps in the routed top of T30, and the views check of record 12, run
+again on T30, fails on that and on three output groups whose view reads
+more than its margin below the routed top (``s_axi_*`` outputs at SS,
+setup and hold, and ``status_ready`` setup at SS). A chip that times the
+block from its views must allow for that margin or take the routed top's
+figure.
 
-The two clocks have different insertion delays (218.8 ps apart at SS,
-125.5 ps at FF), so the AXI master and the link layer are balanced against
-different figures. The ranges above hold the derates. The skew at the port
+The two clocks' insertion delays now lie 11.3 ps apart at SS and 8.3 ps at
+FF (core tree later), so the AXI master and the link layer are balanced
+against nearly the same figure. The ranges above hold the derates. The skew at the port
 registers without them is one of the checks of the sign-off run (section
 11).
 
@@ -232,21 +243,21 @@ timing view is typical only.
 5.2 Slack at the ports
 ----------------------
 
-The table gives the worst slack of each port group in the routed top of T27
-with the tiles of run 13, timed with its extracted parasitics against the
-budgets above (record 12). Times are in ps.
+The table gives the worst slack of each port group in the routed top of T30
+with the tiles of run 16, timed with its extracted parasitics against the
+budgets above (the flat session of record 12, run again). Times are in ps.
 
 ==============================  ========  =======  ========  =======
 Ports                           SS setup  SS hold  FF setup  FF hold
 ==============================  ========  =======  ========  =======
-``status_*`` inputs             +13.6     +73.6    +225.5    +36.8
-``status_ready``                +73.5     +192.1   +245.1    +119.5
-``grant_*``                     +157.2    +81.2    +292.0    +18.0
-``s_axi_*`` inputs              +685.7    +58.2    +905.6    +18.2
-``s_axi_*`` outputs             +810.9    +145.1   +975.9    +69.5
-``scan_in`` (functional mode)   +46.1     +93.3    +217.4    +36.4
-``scan_out`` (functional mode)  +25.2     +48.6    +263.0    +20.4
-``rst_n``, ``axi_rst_n``        +746.5    --       +850.4    --
+``status_*`` inputs             +25.9     +50.0    +237.8    +25.5
+``status_ready``                +139.2    +163.0   +316.0    +69.0
+``grant_*``                     +66.8     +116.0   +262.6    +45.9
+``s_axi_*`` inputs              +623.5    +57.1    +881.8    +18.8
+``s_axi_*`` outputs             +827.3    +141.2   +982.6    +62.9
+``scan_in`` (functional mode)   +34.5     +51.5    +237.5    +27.8
+``scan_out`` (functional mode)  +32.3     +100.0   +243.7    +34.1
+``rst_n``, ``axi_rst_n``        +749.3    --       +852.6    --
 ==============================  ========  =======  ========  =======
 
 6 Supply
