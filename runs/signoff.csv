@@ -1,18 +1,18 @@
 name,figure,value
 sched_tile,bench_matched_pct,100
 sched_tile,bench_slot_cycles,10
-sched_tile,cell_area_um2,5018.93
+sched_tile,cell_area_um2,5014.43
 sched_tile,core_area_um2,6870.75
 sched_tile,die_area_um2,7242.69
 sched_tile,excepted_endpoints,0
 sched_tile,exceptions,2
-sched_tile,hold_slack_ns,0.005228
+sched_tile,hold_slack_ns,0.005943
 sched_tile,period_ns,0.952
-sched_tile,power_mw,2.65362
-sched_tile,setup_slack_ns,0.005476
+sched_tile,power_mw,2.66375
+sched_tile,setup_slack_ns,0.008465
 sched_tile,synth_cells,32566
 sched_tile,timed_endpoints,20776
-sched_tile,wire_length_um,262777
+sched_tile,wire_length_um,263606
 sched_top,bench_matched_pct,100
 sched_top,bench_slot_cycles,10
 sched_top,cell_area_um2,5269.47
