@@ -15,16 +15,16 @@ sched_tile,timed_endpoints,20776
 sched_tile,wire_length_um,263606
 sched_top,bench_matched_pct,100
 sched_top,bench_slot_cycles,10
-sched_top,cell_area_um2,5269.47
+sched_top,cell_area_um2,5104.24
 sched_top,core_area_um2,111881
 sched_top,die_area_um2,114970
 sched_top,excepted_endpoints,28
 sched_top,exceptions,11
-sched_top,hold_slack_ns,0.013092
+sched_top,hold_slack_ns,0.013715
 sched_top,max_delays_ns,12.856
 sched_top,period_ns,0.952
-sched_top,power_mw,32.4142
-sched_top,setup_slack_ns,0.027382
+sched_top,power_mw,32.124
+sched_top,setup_slack_ns,0.005303
 sched_top,synth_cells,21990
 sched_top,timed_endpoints,32186
-sched_top,wire_length_um,1.12047e+06
+sched_top,wire_length_um,1.09936e+06
