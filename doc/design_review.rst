@@ -106,9 +106,11 @@ L1    Partial load takes 39.5% of full-load   high      The grant copy is gated 
       their whole grant copy every slot, the            the spine columns and the east      partial 36.9%; after
       spine columns and east registers clock            registers are gated by tile under   the busy beat of
       all lanes for two active tiles, and               root gates; the status valid bits   section 5, T27: idle
-      the tiles' clock gates hang on spread             hang on group gates; the tile's     12.6%, partial 34.8%)
-      leaf buffers that always toggle                   clock gates stand fixed at its
-                                                        clock pin
+      the tiles' clock gates hang on spread             hang on group gates; the tile's     12.6%, partial 34.8%;
+      leaf buffers that always toggle                   clock gates stand fixed at its      with the leakage
+                                                        clock pin                           recovery of record 15,
+                                                                                            T30: idle 12.6%,
+                                                                                            partial 34.9%)
 ====  ======================================  ========  ==================================  ==========================
 
 5 Review of the busy beat
