@@ -304,8 +304,8 @@ rail (5 columns of 3 straps). The chip connects its bumps to them.
 6.3 IR analysis
 ---------------
 
-The static drop was computed by the sign-off command on T27 with tile run
-13 (record 14), with ideal supplies at the points of each rail's M9 straps
+The static drop was computed by the sign-off command on T30 with tile run
+16 (record 16), with ideal supplies at the points of each rail's M9 straps
 inside its bumps, 75 points a rail. The table gives the figures that it
 assumed and found (Power and IR report, section 2).
 
@@ -313,37 +313,38 @@ assumed and found (Power and IR report, section 2).
 Figure                             Value                                Run
 =================================  ===================================  ===========
 Supply                             0.70 V at TT                         --
-Power at full load                 32.41 mW (tiles at 2.654 mW each,    T27, run 13
+Power at full load                 32.12 mW (tiles at 2.664 mW each,    T30, run 16
                                    SRAM from its view, an estimate)
 Limit                              3% at 1.25 times full load, taken    --
                                    as 2.0% at the top and 0.4% in the
                                    tile at full load
-Worst drop, top                    11.24 mV (1.606%) VDD, 6.99 mV       T27
-                                   (0.998%) VSS
-Worst drop, tile                   2.93 mV (0.419%) VDD, over its       run 13
-                                   share, 2.19 mV (0.313%) VSS
+Worst drop, top                    11.18 mV (1.597%) VDD, 6.96 mV       T30
+                                   (0.995%) VSS
+Worst drop, tile                   1.52 mV (0.217%) VDD, 1.41 mV        run 16
+                                   (0.202%) VSS
 =================================  ===================================  ===========
 
 6.4 Power
 ---------
 
-The table gives the standard-cell power at TT of T27 with the tiles of
-run 13, with the bench's activity (``make power-top``). The SRAM is counted
-apart, at 2.96 mW from its Liberty view, an estimate, and is left out of the
-ratios.
+The table gives the standard-cell power at TT of T30 with the tiles of
+run 16, with the bench's activity (``make power-top``, record 16). The SRAM
+is counted apart, at 2.96 mW from its Liberty view, an estimate, and is
+left out of the ratios.
 
 ==========  ===========================================  ==========  ======  =====
 Scenario    Bench run                                    Power (mW)  Ratio   Limit
 ==========  ===========================================  ==========  ======  =====
-Full load   ``workload``: all 64 inputs saturated        27.448      100%    --
-Idle        ``idle``: all ports up, no updates           3.445       12.6%   15%
-Partial     ``partial``: inputs and outputs 0 to 15      9.542       34.8%   35%
+Full load   ``workload``: all 64 inputs saturated        27.150      100%    --
+Idle        ``idle``: all ports up, no updates           3.430       12.6%   15%
+Partial     ``partial``: inputs and outputs 0 to 15      9.473       34.9%   35%
 ==========  ===========================================  ==========  ======  =====
 
-At full load each tile takes 2.673 to 2.690 mW and the top's own cells
-5.996 mW. Under partial load the two tiles with active ports take 2.227 and
-2.215 mW and the six others 0.442 to 0.453 mW. Full load fell by 0.961 mW
-from T25 (28.409 mW), partial load by 0.955 mW (record 13).
+At full load each tile takes 2.683 to 2.698 mW and the top's own cells
+5.613 mW. Under partial load the two tiles with active ports take 2.236 and
+2.224 mW and the six others 0.451 to 0.462 mW. The partial-load ratio rose
+to 35.4% with the fixes of record 15 and came back to 34.9% with the
+leakage recovery of that record.
 
 7 Test
 ======
@@ -390,9 +391,9 @@ Port budgets               3 ns each way on every port
 Uncertainty, derates       as in the functional mode
 =========================  ===============================================
 
-In shift the routed top of T27 has +6,357.3 ps of setup slack at SS and
-+15.1 ps of hold slack at FF, and the tile of run 13 +6,171.0 ps and
-+2.5 ps, as the routed reports give them.
+In shift the routed top of T30 has +6,488.4 ps of setup slack at SS and
++13.7 ps of hold slack at FF, and the tile of run 16 +6,175.9 ps and
++5.9 ps, as the sign-off runs of record 16 give them.
 
 8 SRAM and its test
 ===================
@@ -463,43 +464,33 @@ analysis. The tile keeps 20 chains, of about 375 flops at 3 classes.
 
 ``make handoff`` copies each level's views into ``build/handoff``. The
 Hand-off manifest lists them, with what each leaves out. The views of
-record 14 come from commit 24c8f88; none is released yet. Record 12 gives
-the check that loads the top's views and compares them with the routed
-top. The timing views are written without clock uncertainty, which the
-level that reads them applies.
+record 16 come from commit a0d0b87. The tile passed its release run; the top's had not ended when this was written (README, section 5). Record 12 gives the check
+that loads the top's views and compares them with the routed top, run
+again on T30 (section 3.2). The timing views are written without clock
+uncertainty, which the level that reads them applies.
 
 11 Open items
 =============
 
-The items below are open at tile run 13 and top run T27. Partial-load
-power, which was open at T25 (36.9% of full load), is no longer open: T27
-takes 34.8% against the limit of 35% (section 6.4).
+The sign-off runs of record 16, on tile run 16 and T30 from a clean
+checkout, end in ``SIGNOFF PASS sched_tile: 29 passed`` and ``SIGNOFF PASS
+sched_top: 30 passed``, and every own check of the project passes. The
+tile's drop, the port buffer and the flat timing check that were open at
+T27 are fixed (record 15). The items below remain.
 
 ====  ==================================================  ===================================
 Item  Open item                                           State
 ====  ==================================================  ===================================
-O1    Sign-off of tile run 13 and T27 from a clean        SIGNOFF FAIL at both levels
-      checkout (record 14)                                (below)
-O2    The tile's static VDD drop is 0.419% against its    open, ``signoff/pending``
-      share of 0.4%
-O3    The setup repair left ``status_voq[378]`` without   open, ``signoff/pending``
-      a port buffer
-O4    Flat timing at SS reads -20.6 ps on 20 tile scan    open, ``signoff/pending``
-      outputs in the functional mode
-O5    The top holds 42,830 standard cells in T27          open, the layout's buffers by kind
-      (21,990 at synthesis), against the plan's           and cause are given for T25 in
-      estimate of 25,000                                  record 11
-O6    The balanced views read -2.3 ps of hold at          open, the views' pessimism at the
-      ``scan_out[163]`` at FF, against +20.4 ps in the    outputs (section 3.2, record 12)
-      routed top
-O7    One extraction per level, used at every corner      see the Hand-off manifest
-O8    The constraints source the sign-off command's       see the Hand-off manifest
+O1    The top holds 40,919 standard cells in T30          open; record 11 gives the buffers
+      (21,990 at synthesis), against the plan's           by kind and cause, and one of its
+      estimate of 25,000                                  five proposals is applied
+O2    The balanced views read the outputs 5 to 62 ps      open, the views' pessimism at the
+      below the routed top, and the scan outputs'         outputs (section 3.2, record 12)
+      setup at SS at -0.5 ps against +32.3 ps
+O3    One extraction per level, used at every corner      see the Hand-off manifest
+O4    The constraints source the sign-off command's       see the Hand-off manifest
       helper for the mean clock arrival
-O9    The SRAM has a typical timing view and no layout    estimates, section 8
-O10   Insertion delay at TT was not measured              SS and FF only (section 3.2)
+O5    The SRAM has a typical timing view and no layout    estimates, section 8
+O6    Insertion delay at TT was not measured              SS and FF only (section 3.2)
+O7    Partial-load power keeps 0.1 point of margin        34.9% against 35% (section 6.4)
 ====  ==================================================  ===================================
-
-The sign-off runs of record 14 end in ``SIGNOFF FAIL sched_tile: 28
-passed; failed: ir`` and ``SIGNOFF FAIL sched_top: 27 passed; failed:
-design, electrical, levels``. The top's bench list was brought back to 12
-runs after that run. No release has been made.
