@@ -20,7 +20,7 @@ copied.
 
 The views below were built from a clean checkout of commit a0d0b87 by the
 final sign-off run (record 16), from tile run 16 and top run T30, which
-that run rebuilt identically to the runs of record 15. The tile passed its release run; the top's release run had not ended when this was written (README, section 5).
+that run rebuilt identically to the runs of record 15. Release 1.0 passed at both levels (README, section 5).
 
 ================  ========================  =========================================  ==========================  ============================================
 View              Make target               Path in ``build/handoff``                  Commit and sign-off run     Leaves out

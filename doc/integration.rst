@@ -464,7 +464,7 @@ analysis. The tile keeps 20 chains, of about 375 flops at 3 classes.
 
 ``make handoff`` copies each level's views into ``build/handoff``. The
 Hand-off manifest lists them, with what each leaves out. The views of
-record 16 come from commit a0d0b87. The tile passed its release run; the top's had not ended when this was written (README, section 5). Record 12 gives the check
+record 16 come from commit a0d0b87. Release 1.0 passed at both levels (README, section 5). Record 12 gives the check
 that loads the top's views and compares them with the routed top, run
 again on T30 (section 3.2). The timing views are written without clock
 uncertainty, which the level that reads them applies.

@@ -130,5 +130,9 @@ The tile's release run, ``signoff run signoff/sched_tile.toml -j 6
 copied in, ends in ``SIGNOFF PASS sched_tile: 30 passed; not applicable:
 frozen, macros, antenna, levels``; its check of the record passed 16 of 16
 figures. The top's, ``signoff run signoff/sched_top.toml -j 12 --release``
-in the same clone after pulling 2c46df5, had not ended when this record
-was written.
+in the same clone after pulling 2c46df5, ends in ``SIGNOFF PASS sched_top: 31 passed; not applicable: frozen, antenna, rebuilt``, with its
+check of levels passing on the tile's release run, its six planted faults
+caught (those marked for release among them) and its check of the record
+passing 17 of 17 figures. These are the two commands that ``make release``
+runs; they were started by hand so that the tile's could run beside the
+top's record run. This is release 1.0.
