@@ -232,6 +232,7 @@ sim: $(SIM_RUNS)
 include scripts/floorplan.mk
 include mk/checks.mk
 -include mk/analysis.mk
+-include mk/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -244,7 +245,7 @@ SIGNOFF_CONFIGS := signoff/sched_tile.toml signoff/sched_top.toml
 # project's own checks follow. Every step runs, and the target fails at the
 # end if any step failed. Only SIGNOFF PASS counts as passed: an open run,
 # whose misses are all listed as pending, still fails here.
-SIGNOFF_CHECKS := check-floorplan check-layout checks analysis analysis-bad
+SIGNOFF_CHECKS := check-floorplan check-layout checks analysis analysis-bad check-views check-views-bad
 
 # SIGNOFF_FLAGS passes --record or --release to every sign-off run. The
 # command takes one of the two in a run: a release compares its figures
