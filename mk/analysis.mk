@@ -369,3 +369,18 @@ clock-slew-bad:
 	@grep -q '^  SDC clock-path limit: 20 ps' $(SLEW_DIR)/bad_func_slow.rpt \
 	    && grep -q '^CLOCK SLEW FAIL func slow pins [0-9]* over [1-9]' $(SLEW_DIR)/bad_func_slow.rpt \
 	    && echo "clock-slew-bad: the check fails on the 20 ps clock-path limit, as it must"
+
+# ----------------------------------------------------------------------------
+# Top's cells by kind
+# ----------------------------------------------------------------------------
+
+# The top's standard cells sorted by the step that made them, at each saved
+# stage of its layout, with the hold buffers grouped by the worst hold path
+# through them on the extracted routes. The layout is read as it stands.
+CELLS_DIR := $(ANALYSIS_DIR)/cells_top
+
+.PHONY: cells-top
+cells-top:
+	@mkdir -p $(CELLS_DIR)
+	CELLS_STAGE_DIR=$(TOP_RESULTS) CELLS_TILE_LEF=$(TILE_DIR)/views/sched_tile.lef CELLS_OUT_DIR=$(CELLS_DIR) \
+	    tools/cell_kinds.sh 2>&1 | tee $(CELLS_DIR)/cells_top.txt; exit $${PIPESTATUS[0]}
