@@ -38,6 +38,7 @@ INSERTED_NAMES = (
     (r"^hold\d+$", "hold"),
     (r"^rebuffer\d+$", "placement"),
     (r"^load_slew\d+$", "slew"),
+    (r"^(max_cap|wire)\d+$", "slew"),
     (r"^(input|output)\d+$", "port"),
     (r"^port_buffer\d*$", "port"),
     (r"^scan_out_buffer_\d+$", "port"),
