@@ -84,6 +84,18 @@ orfs = $(MAKE) --no-print-directory -C $(abspath $(1)) -f $(FLOW_HOME)/Makefile 
     -o $(call orfs_results,$(1),$(3))/1_2_yosys.v \
     -o $(call orfs_results,$(1),$(3))/1_2_yosys.sdc
 
+# Hold in the shift mode behind the tree, in a session of its own, on the
+# level's shift constraints
+#   $(1) level, $(2) build folder
+define shift_hold
+LAYOUT_DB=$(call orfs_results,$(2),$(1))/4_cts.odb LAYOUT_SDC=$($(1)_SHIFT_SDC) \
+LAYOUT_SLOW_LIBS='$(SLOW_LIBS) $($(1)_SLOW_VIEWS)' LAYOUT_FAST_LIBS='$(FAST_LIBS) $($(1)_FAST_VIEWS)' \
+SHIFT_HOLD_MARGIN=$($(1)_SHIFT_HOLD_MARGIN) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+$(LAYPNR) -threads $(NUM_CORES) -exit flow/common/shift_hold.tcl > $(2)/shift_hold.log 2>&1 \
+    || { tail -20 $(2)/shift_hold.log; exit 1; }
+@grep '^shift hold' $(2)/shift_hold.log
+endef
+
 # $(1) level, $(2) build folder, $(3) flow settings, $(4) netlist,
 # $(5) constraints, $(6) floorplan files, $(7) placement files,
 # $(8) clock tree files, $(9) routing files
@@ -107,6 +119,7 @@ $(call orfs_results,$(2),$(1))/3_place.odb: $(2)/place.sum $(call orfs_results,$
 
 $(call orfs_results,$(2),$(1))/4_cts.odb: $(2)/cts.sum $(call orfs_results,$(2),$(1))/3_place.odb
 	$(call orfs,$(2),$(3),$(1),$(4)) do-cts
+	$$(if $$($(1)_SHIFT_SDC),$$(call shift_hold,$(1),$(2)))
 
 # Global route alone first, so that its congestion can be judged before the
 # detailed route is started
