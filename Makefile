@@ -131,15 +131,22 @@ sched_top_SLOW_VIEWS := $(TILE_DIR)/views/sched_tile_slow.lib $(SRAM_LIB)
 sched_top_FAST_VIEWS := $(TILE_DIR)/views/sched_tile_fast.lib $(SRAM_LIB)
 sched_top_TYPICAL_VIEWS := $(TILE_DIR)/views/sched_tile_typical.lib $(SRAM_LIB)
 
+# The shift mode alone times test_mode through the reset synchronizers'
+# bypass. Its hold is repaired behind the tree in a session of its own on
+# the shift constraints, with 10 ps in hand for the routes to come.
+sched_top_SHIFT_SDC         := constraints/sched_top_shift.sdc
+sched_top_SHIFT_HOLD_MARGIN := 10
+
 TOP_FLOORPLAN_FILES := $(addprefix flow/sched_top/,geometry.tcl outline.tcl floorplan.tcl pins.tcl \
                        keepouts.tcl pdn.tcl) flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TILE_VIEWS)
 TOP_PLACE_FILES     := flow/common/scan_stitch.tcl flow/sched_top/regions.tcl flow/sched_top/repair.tcl \
-                       flow/sched_top/held_inputs.tcl flow/sched_top/port_buffers.tcl tools/top_layout.mk \
+                       flow/sched_top/held_inputs.tcl flow/common/held_nets.tcl flow/sched_top/port_buffers.tcl tools/top_layout.mk \
                        tools/top_repair_rules.tcl
 TOP_CTS_FILES       := flow/common/post_cts.tcl flow/sched_top/clock_prepare.tcl flow/sched_top/clock_finish.tcl \
-                       tools/top_layout.mk
+                       flow/common/shift_hold.tcl constraints/sched_top_shift.sdc tools/top_layout.mk
 TOP_ROUTE_FILES     := flow/sched_top/route.tcl flow/sched_top/route_scan_enable.tcl \
-                       flow/sched_top/held_inputs.tcl flow/common/recover_leakage.tcl flow/sched_top/layer_rc.tcl \
+                       flow/sched_top/held_inputs.tcl flow/common/held_nets.tcl flow/common/recover_leakage.tcl \
+                       flow/sched_top/layer_rc.tcl \
                        tools/top_layout.mk \
                        tools/top_route_repair.tcl
 

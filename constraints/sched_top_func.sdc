@@ -73,26 +73,36 @@ set axi_inputs    [get_ports s_axi_*  -filter "direction == input"]
 set axi_outputs   [get_ports s_axi_*  -filter "direction == output"]
 set test_inputs   [get_ports {scan_en test_mode scan_in*}]
 
+# A chip's capture register shares none of this level's clock tree, so the
+# common-path credit that the timer gives an output path here (up to 59 ps)
+# is not there once the block is integrated. The layout flow sets
+# ::output_margin to repair the outputs that much tighter. Sign-off, flat
+# timing and the views leave it unset.
+if {![info exists ::output_margin]} {
+    set ::output_margin 0
+}
+set output_max [expr {476 + $::output_margin}]
+
 # Link layer
 set_input_delay  {*}$core_outside -max 430 $status_inputs
 set_input_delay  {*}$core_outside -min 0   $status_inputs
-set_output_delay {*}$core_outside -max 476 [get_ports status_ready]
+set_output_delay {*}$core_outside -max $output_max [get_ports status_ready]
 set_output_delay {*}$core_outside -min 0   [get_ports status_ready]
 
 # Crossbar configuration across the die
-set_output_delay {*}$core_outside -max 475 $grant_outputs
+set_output_delay {*}$core_outside -max [expr {475 + $::output_margin}] $grant_outputs
 set_output_delay {*}$core_outside -min 0   $grant_outputs
 
 # AXI4-Lite slave
 set_input_delay  {*}$axi_outside  -max 760 $axi_inputs
 set_input_delay  {*}$axi_outside  -min 0   $axi_inputs
-set_output_delay {*}$axi_outside  -max 760 $axi_outputs
+set_output_delay {*}$axi_outside  -max [expr {760 + $::output_margin}] $axi_outputs
 set_output_delay {*}$axi_outside  -min 0   $axi_outputs
 
 # Test ports, half the period
 set_input_delay  {*}$core_outside -max 476 $test_inputs
 set_input_delay  {*}$core_outside -min 0   $test_inputs
-set_output_delay {*}$core_outside -max 476 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $output_max [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------

@@ -131,4 +131,9 @@ utl::info FLW 953 [format "AXI tree delayed by %d buffers, %.1f ps ahead of the 
 # Repair
 # ----------------------------------------------------------------------------
 
+# The outputs are repaired 30 ps tighter than their budgets from here on,
+# for the common-path credit that integration takes away (constraints,
+# outputs). In T31, built without it, the scan outputs met their budget by
+# 20 ps with that credit and missed it by 2 ps without.
+set ::output_margin 30
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl

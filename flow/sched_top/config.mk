@@ -70,6 +70,11 @@ export PLACE_DENSITY       = 0.50
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The timing-driven placement keeps none of its own buffers. It kept about
+# 9,000 small inverters on the spine, status and age wires, which the
+# repairs after placement replace with fewer repeaters (record 11, trial I).
+export GPL_KEEP_OVERFLOW   = 0
+
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/repair.tcl
 export PLACE_SETUP_MARGIN  = 0
 
@@ -87,7 +92,11 @@ export POST_CTS_TCL        = $(TOP_FLOW)/clock_finish.tcl
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree is built and timing is repaired after that
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN   = 10
+
+# Hold is repaired before routing only where it misses. A margin of 0 or
+# more pads ends that already meet hold on the placement and global-route
+# estimates, which the repair of the extracted routes makes needless.
+export HOLD_SLACK_MARGIN   = -1
 
 # ----------------------------------------------------------------------------
 # Routing
