@@ -73,8 +73,8 @@ TILE_FLOORPLAN_FILES := flow/common/dont_use.tcl flow/sched_tile/pins.tcl flow/s
                         flow/sched_tile/pdn.tcl flow/common/scan_swap.tcl
 TILE_PLACE_FILES     := flow/common/scan_stitch.tcl flow/sched_tile/clock_gate_cells.tcl \
                         flow/sched_tile/clock_gates.tcl flow/sched_tile/clock_gates_freeze.tcl \
-                        flow/common/scan_enable.tcl
-TILE_CTS_FILES       := flow/common/post_cts.tcl
+                        flow/common/scan_enable.tcl flow/common/held_nets.tcl
+TILE_CTS_FILES       := flow/common/post_cts.tcl tools/tile_layout.mk
 TILE_ROUTE_FILES     := flow/common/recover_leakage.tcl
 
 $(eval $(call synthesis_rules,sched_tile,$(TILE_SYNTH),$(TILE_RTL),$(TILE_SDC),CLASSES=$(CLASSES),,$(SLOW_LIBS)))
@@ -249,9 +249,10 @@ SIGNOFF_CONFIGS := signoff/sched_tile.toml signoff/sched_top.toml
 
 # Every level is rebuilt to GDS and its hand-off views, then signed off,
 # tile first, since the top's check of levels reads the tile's run. The
-# project's own checks follow. Every step runs, and the target fails at the
-# end if any step failed. Only SIGNOFF PASS counts as passed: an open run,
-# whose misses are all listed as pending, still fails here.
+# project's own checks run beside the top's sign-off run, which takes an
+# hour, mostly in its rule deck. Every step runs, and the target fails at
+# the end if any step failed. Only SIGNOFF PASS counts as passed: an open
+# run, whose misses are all listed as pending, still fails here.
 SIGNOFF_CHECKS := check-floorplan check-layout checks analysis analysis-bad check-views check-views-bad
 
 # SIGNOFF_FLAGS passes --record or --release to every sign-off run. The
@@ -267,13 +268,20 @@ signoff:
 	done
 	$(MAKE) gds-tile abstract-tile report-route-tile gds-top abstract-top report-route-top handoff
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    log=$(BUILD)/signoff_$$(basename $$config .toml).log; \
-	    signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
-	    tail -1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
-	done; \
+	log=$(BUILD)/signoff_$$(basename $(firstword $(SIGNOFF_CONFIGS)) .toml).log; \
+	signoff run $(firstword $(SIGNOFF_CONFIGS)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
+	tail -1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
+	( for config in $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do \
+	      log=$(BUILD)/signoff_$$(basename $$config .toml).log; \
+	      signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $$log 2>&1; \
+	      tail -1 $$log | grep -q '^SIGNOFF PASS' || exit 1; \
+	  done ) & levels=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	wait $$levels || status=1; \
+	for config in $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do \
+	    cat $(BUILD)/signoff_$$(basename $$config .toml).log; \
 	done; \
 	exit $$status
 

@@ -79,6 +79,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # partial load, at 9 ps more mean insertion delay.
 export CTS_BUF_LIST        = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 
+# The tree builder's clusters and load aim use the router's own options
+include $(PROJECT_ROOT)/tools/tile_layout.mk
+
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree is built and timing is repaired after that
 export SKIP_CTS_REPAIR_TIMING = 1
