@@ -41,6 +41,8 @@ Run  Core (um)  Stage       WNS     TNS    Hold    Overflow  DRC   Area (um2)   
 14   82.89      GDS         +2.1    0      +4.4    8         0     5,046 (73.4%)   15_closure_fixes
 15   82.89      GDS         -0.7    -0.7   +5.8    --        0     5,046 (73.4%)   15_closure_fixes
 16   82.89      GDS         +1.1    0      +5.8    --        0     5,046 (73.4%)   15_closure_fixes
+17   82.89      GDS         -6.2    -6.2   +5.8    --        0     5,046 (73.4%)   17_power_area_recovery
+18   82.89      GDS         +4.7    0      +6.1    9         0     5,030 (73.2%)   17_power_area_recovery
 ===  =========  ==========  ======  =====  ======  ========  ====  ==============  ==========
 
 The figures come from these commands:
@@ -101,12 +103,23 @@ at global route in its first form, and run 16 in its final form, which
 also watches the cells that drive a raised cell. A run with the first form
 at a margin of 35 ps in place of 20 gave -0.5 ps and is not numbered.
 
+Runs 17 and 18 build run 16's netlist with the tree builder's options of
+record 17, with 4 threads: clusters of 30 sinks, a load ratio of 1.5 and a
+90 ps bound on the sinks' slew in run 17 (38,654 cells), and a load ratio
+of 1.2 and a 70 ps bound in run 18 (38,470 cells, 371 clock buffers against
+479). Their areas are derived from the utilization and the core of
+6,871 um2. Run 16 rebuilt with the scan enable repair confined to its tree
+(record 17) gave run 16's figures and cell count again. Run 18 is the tile
+of release 1.1's runs.
+
 2 Top level
 ===========
 
 Every top run below builds the top at ``CLASSES = 1`` from its synthesized
-netlist (19,112 cells, 4,073 um2, tiles as black boxes) with 8 threads, on a
-die of 498.96 x 250.56 um with one SRAM. Setup slack is taken at SS in the
+netlist with 8 threads unless noted, tiles as black boxes, with one SRAM.
+Runs T01 to T25 used a netlist of 19,050 to 19,112 cells (4,073 um2) on a
+die of 498.96 x 250.56 um, and runs T26 and later a netlist of 21,990 cells
+(2,949 um2) on a die of 479.52 x 239.76 um. Setup slack is taken at SS in the
 functional mode, after placement with ideal clocks and after the tree with
 propagated clocks. Hold is taken at SS after the tree and at FF on routed
 layouts. Cells count the top's standard cells, and the utilization in
@@ -152,6 +165,10 @@ T27  GDS           routed     +13.6   0         +15.1  6,574     0      42,830 (
 T28  GDS           routed     -5.4    -5.4      +15.0  --        0      40,472 (57.9%)  15_closure_fixes
 T29  GDS           routed     -5.0    -5.0      +15.1  4,560     0      40,470 (57.9%)  15_closure_fixes
 T30  GDS           routed     +15.0   0         +15.2  --        0      40,919 (57.9%)  15_closure_fixes
+T31  GDS           routed     +15.5   0         +7.0   --        0      33,420 (57.5%)  17_power_area_recovery
+T32  GDS           routed     +16.3   0         +6.0   --        0      37,096 (57.8%)  17_power_area_recovery
+T33  GDS           routed     +15.5   0         +5.9   --        0      33,497 (57.6%)  17_power_area_recovery
+T34  GDS           routed     +17.6   0         +2.6   --        0      34,822 (57.6%)  17_power_area_recovery
 ===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
 
 The figures come from these commands: placement from ``make report-top``,
@@ -175,3 +192,9 @@ T28 to T30 are built on tile runs 14, 14 and 16 with the fixes of record
 inputs' nets (T29) and the leakage recovery (T30). The setup of T28 and
 T29 in the table is the flow's report on a tile scan output; sign-off
 read T29 at +11.8 ps.
+
+T31 to T34 take record 17's changes to the top's flow. T31 to T33 are
+built on tile run 16, and T34 on tile run 18. T32 and T33 ran with 5
+threads and the others with 8. T31 applies record 11's changes 2 to 5 and
+the shift-mode hold repair. T32 keeps the placer's buffers, and T32 and T33
+repair the outputs 30 ps tighter. T34 is the top of release 1.1's runs.
