@@ -261,6 +261,11 @@ SIGNOFF_CHECKS := check-floorplan check-layout checks analysis analysis-bad chec
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(NUM_CORES)
 
+# The top's check of levels reads the tile's run of make signoff, copied
+# here once it has ended, so that a later run of the tile, such as its
+# release run, cannot empty it under the top's run.
+LEVELS_DIR := $(BUILD)/levels
+
 .PHONY: signoff
 signoff:
 	@for config in $(SIGNOFF_CONFIGS); do \
@@ -271,6 +276,8 @@ signoff:
 	log=$(BUILD)/signoff_$$(basename $(firstword $(SIGNOFF_CONFIGS)) .toml).log; \
 	signoff run $(firstword $(SIGNOFF_CONFIGS)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
 	tail -1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
+	rm -rf $(LEVELS_DIR) && mkdir -p $(LEVELS_DIR)/sched_tile; \
+	cp $(BUILD)/signoff/sched_tile/report.json $(LEVELS_DIR)/sched_tile/ || status=1; \
 	( for config in $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do \
 	      log=$(BUILD)/signoff_$$(basename $$config .toml).log; \
 	      signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $$log 2>&1; \
@@ -341,18 +348,27 @@ views-tile: $(addprefix $(TILE_DIR)/views/,$(TILE_VIEW_FILES))
 # ----------------------------------------------------------------------------
 
 # Run on a clean checkout after make signoff. Each level is signed off with
-# the release bars, tile first, and both runs always go. The verdicts are
-# kept in build/release.txt, and the target fails unless each is SIGNOFF PASS.
+# the release bars, both side by side: the top's check of levels reads the
+# tile's run of make signoff, copied to LEVELS_DIR before the runs start,
+# which passed on the same GDS and RTL. The verdicts are kept in
+# build/release.txt, and the target fails unless each is SIGNOFF PASS.
 RELEASE_VERDICTS := $(BUILD)/release.txt
 
 .PHONY: release
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; git status --short; exit 1; }
+	@test -f $(BUILD)/signoff/sched_tile/report.json || { echo "release: no tile run of make signoff"; exit 1; }
+	@rm -rf $(LEVELS_DIR) && mkdir -p $(LEVELS_DIR)/sched_tile && cp $(BUILD)/signoff/sched_tile/report.json $(LEVELS_DIR)/sched_tile/
 	@mkdir -p $(BUILD) && : > $(RELEASE_VERDICTS)
-	@status=0; \
+	@status=0; pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    log=$(BUILD)/release_$$(basename $$config .toml).log; \
-	    signoff run $$config -j $(SIGNOFF_CORES) --release 2>&1 | tee $$log; \
+	    signoff run $$config -j $(SIGNOFF_CORES) --release > $$log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    log=$(BUILD)/release_$$(basename $$config .toml).log; \
+	    cat $$log; \
 	    echo "$$(basename $$config .toml): $$(tail -1 $$log)" >> $(RELEASE_VERDICTS); \
 	    tail -1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
