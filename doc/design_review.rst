@@ -110,7 +110,10 @@ L1    Partial load takes 39.5% of full-load   high      The grant copy is gated 
       leaf buffers that always toggle                   clock gates stand fixed at its      with the leakage
                                                         clock pin                           recovery of record 15,
                                                                                             T30: idle 12.6%,
-                                                                                            partial 34.9%)
+                                                                                            partial 34.9%; with
+                                                                                            the tile's tree of
+                                                                                            record 17, T34: idle
+                                                                                            12.4%, partial 34.9%)
 ====  ======================================  ========  ==================================  ==========================
 
 5 Review of the busy beat

@@ -34,6 +34,10 @@ T33     T31 with outputs repaired 30 ps tighter    33,497  +15.5    +5.9    27.2
 T34     T33 on tile run 18                         34,822  +17.6    +2.6    26.460  3.272   9.248 (34.9%)
 ======  =========================================  ======  =======  ======  ======  ======  =============
 
+Change 4 costs power at the top: T33 spends 1.219 mW at full load on the
+grant egress against T32's 0.752 mW, and 0.613 mW at idle on the top's
+tree against 0.593 mW. The cause was not traced.
+
 Setup and hold are the flow's routed reports (``make report-route-top``).
 Sign-off's slack check on T34 (``signoff run --only slack,electrical``)
 read setup +14.2 ps and hold +6.6 ps, and on tile run 18 +12.6 ps and
