@@ -18,54 +18,57 @@ fixed names into ``build/handoff/LEVEL`` and writes ``SHA256SUMS`` there.
 The target named in the table is the one that writes the view before it is
 copied.
 
-The views below were built from a clean checkout of commit a0d0b87 by the
-final sign-off run (record 16), from tile run 16 and top run T30, which
-that run rebuilt identically to the runs of record 15. Release 1.0 passed at both levels (README, section 5).
+The views below were built from a clean checkout of commit d1321be by
+release 1.1's sign-off run (record 18), from tile run 18 and top run T34,
+which that run rebuilt identically to the runs of record 17. The release
+run on that build passed at the tile and failed at the top on a planted
+fault's copy, so release 1.1 is not made yet (README, section 5). Release 1.0's views came from
+commit a0d0b87 (record 16, tile run 16 and T30).
 
 ================  ========================  =========================================  ==========================  ============================================
 View              Make target               Path in ``build/handoff``                  Commit and sign-off run     Leaves out
 ================  ========================  =========================================  ==========================  ============================================
-GDS, tile         ``gds-tile``              ``sched_tile/sched_tile.gds``              a0d0b87, record 16          metal fill
-GDS, top          ``gds-top``               ``sched_top/sched_top.gds``                a0d0b87, record 16          the SRAM's layout, which the kit lacks
+GDS, tile         ``gds-tile``              ``sched_tile/sched_tile.gds``              d1321be, record 18          metal fill
+GDS, top          ``gds-top``               ``sched_top/sched_top.gds``                d1321be, record 18          the SRAM's layout, which the kit lacks
                                                                                                                    (``fakeram7_64x256`` is an empty cell),
                                                                                                                    metal fill and bumps. The tiles' GDS is
                                                                                                                    merged in.
-LEF, tile         ``abstract-tile``         ``sched_tile/sched_tile.lef``              a0d0b87, record 16          all but the outline, the pins (M3, M5),
+LEF, tile         ``abstract-tile``         ``sched_tile/sched_tile.lef``              d1321be, record 18          all but the outline, the pins (M3, M5),
                                                                                                                    the M6 supply pins and an obstruction of
                                                                                                                    M1 to M6 over the whole tile, so antenna
                                                                                                                    data too
-LEF, top          ``abstract-top``          ``sched_top/sched_top.lef``                a0d0b87, record 16          all but the outline, the pins (M4, M7),
+LEF, top          ``abstract-top``          ``sched_top/sched_top.lef``                d1321be, record 18          all but the outline, the pins (M4, M7),
                                                                                                                    the M9 supply pins and an obstruction of
                                                                                                                    M1 to M9 over the whole block, so antenna
                                                                                                                    data too
-Liberty, tile     ``abstract-tile``         ``sched_tile/sched_tile_slow.lib``,        a0d0b87, record 16          power (no leakage or internal power), and
+Liberty, tile     ``abstract-tile``         ``sched_tile/sched_tile_slow.lib``,        d1321be, record 18          power (no leakage or internal power), and
                                             ``_typical.lib``, ``_fast.lib``                                        input drivers, which are left out on
                                                                                                                    purpose
-Liberty, top      ``abstract-top``          ``sched_top/sched_top_slow.lib``,          a0d0b87, record 16          power, and SRAM timing other than typical,
+Liberty, top      ``abstract-top``          ``sched_top/sched_top_slow.lib``,          d1321be, record 18          power, and SRAM timing other than typical,
                                             ``_typical.lib``, ``_fast.lib``                                        so every corner rests on its typical view.
                                                                                                                    The four constant response outputs
                                                                                                                    (``s_axi_bresp``, ``s_axi_rresp``) have no
                                                                                                                    arc, and the asynchronous resets are
                                                                                                                    modelled as setup arcs.
-Netlist, tile     ``def-tile``              ``sched_tile/sched_tile.v``                a0d0b87, record 16          supply connections, and a description of
+Netlist, tile     ``def-tile``              ``sched_tile/sched_tile.v``                d1321be, record 18          supply connections, and a description of
                                                                                                                    the chains, whose order and inversions are
                                                                                                                    read from the netlist
-Netlist, top      ``def-top``               ``sched_top/sched_top.v``                  a0d0b87, record 16          supply connections, the modules of
+Netlist, top      ``def-top``               ``sched_top/sched_top.v``                  d1321be, record 18          supply connections, the modules of
                                                                                                                    ``sched_tile`` (in the tile's netlist) and
                                                                                                                    of the SRAM (no model is delivered), and a
                                                                                                                    description of the chains
-SPEF, tile        ``def-tile``              ``sched_tile/sched_tile.spef``             a0d0b87, record 16          every corner but one. A single extraction
+SPEF, tile        ``def-tile``              ``sched_tile/sched_tile.spef``             d1321be, record 18          every corner but one. A single extraction
                                                                                                                    with the kit's one rule set stands for SS,
                                                                                                                    TT and FF alike.
-SPEF, top         ``def-top``               ``sched_top/sched_top.spef``               a0d0b87, record 16          the tiles' parasitics (read from the tile's
+SPEF, top         ``def-top``               ``sched_top/sched_top.spef``               d1321be, record 18          the tiles' parasitics (read from the tile's
                                                                                                                    SPEF for each ``u_tile_k``), and every
                                                                                                                    corner but one, as for the tile
-SDC, tile         constraints (copied)      ``sched_tile/sched_tile_func.sdc``,        a0d0b87, record 16          the helper that it sources for the mean
+SDC, tile         constraints (copied)      ``sched_tile/sched_tile_func.sdc``,        d1321be, record 18          the helper that it sources for the mean
                                             ``sched_tile/sched_tile_shift.sdc``                                    clock arrival, which is installed with the
                                                                                                                    sign-off command
-SDC, top          constraints (copied)      ``sched_top/sched_top_func.sdc``,          a0d0b87, record 16          the same helper
+SDC, top          constraints (copied)      ``sched_top/sched_top_func.sdc``,          d1321be, record 18          the same helper
                                             ``sched_top/sched_top_shift.sdc``
-Checksums         ``handoff``               ``sched_tile/SHA256SUMS``,                 a0d0b87, record 16          --
+Checksums         ``handoff``               ``sched_tile/SHA256SUMS``,                 d1321be, record 18          --
                                             ``sched_top/SHA256SUMS``
 ================  ========================  =========================================  ==========================  ============================================
 
@@ -99,9 +102,8 @@ The views leave the gaps below, which the chip team must allow for.
 * The timing views hold no power data. Power and IR figures are in the
   Power and IR report.
 * No description of the scan chains is delivered beside the netlists.
-* ``make handoff`` ran in the final run (record 16) on tile run 16 and top
-  run T30. The views load check of record 12 was run again on T30 as built
-  in the working checkout, which the final run reproduced to the same
-  netlists and views, not on the copies in ``build/handoff``. It fails on
-  four output groups, where the view reads more than its margin below the
-  routed top (Integration notes, section 3.2).
+* ``make handoff`` ran in record 18 on tile run 18 and top run T34.
+  ``make check-views`` ran in the same call on the views in
+  ``build/sched_top/views``, which ``make handoff`` copies, and passed: the
+  views read within 3.2 ps of the routed top without its common-path
+  credit (Integration notes, section 3.2).

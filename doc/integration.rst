@@ -17,11 +17,11 @@ block of 479.52 x 239.76 um that contains eight copies of the hardened tile
 registers and the SRAM test. ``CLASSES`` is 1. The chip places the block
 as a whole, with the tiles already placed inside it.
 
-The figures in this document come from the layouts of tile run 16 and top
-run T30 (record 15), which hold the busy select in the top (Scheduler
-specification, section 2.2), unless a table names another run. Their
-sign-off run from a clean checkout is record 16, and its verdict is in
-section 11. Each table names the run that gave its figures.
+The figures in this document come from the layouts of tile run 18 and top
+run T34 (record 17), which hold the busy select in the top (Scheduler
+specification, section 2.2), unless a table names another run. Release 1.0
+was tile run 16 and top run T30 (record 16); release 1.1 is not made yet
+(README, section 5). Section 11 gives the sign-off runs. Each table names the run that gave its figures.
 
 Function, ports, timing windows and registers are given in the Interface
 document. Sizes and their derivation are given in the Floorplan document.
@@ -113,14 +113,14 @@ Port           Clock         Period    Source
 
 The block times every path between the two clocks as synchronous, with the
 rising edges aligned at its two pins. With aligned edges the paths between
-the domains have at least 58.0 ps of setup slack at SS and 49.5 ps of hold
-slack at FF at T30, uncertainty included (a flat session of the routed top
+the domains have at least 58.8 ps of setup slack at SS and 41.7 ps of hold
+slack at FF at T34, uncertainty included (a flat session of the routed top
 with the tiles' views, the method of record 12). Skew between the two pins
 spends that slack in one direction or the other, so it must stay below
-49 ps.
+41 ps.
 
 Inside the block the AXI tree is delayed at the ``axi_clk`` pin by a chain
-of BUFx4 cells, six in T30, so that its registers are clocked with the core
+of BUFx4 cells, seven in T34, so that its registers are clocked with the core
 registers (record 15). Without it the AXI tree ended about 200 ps ahead of
 the core tree at SS.
 
@@ -129,20 +129,20 @@ the core tree at SS.
 
 The block's own tree delays each clock from its pin to the registers. The
 table gives the clock latency at the registers behind the ports, from the
-pin, with the 5% OCV derates (early 0.95, late 1.05), at T30 with tile run
-16. Times are in ps.
+pin, with the 5% OCV derates (early 0.95, late 1.05), at T34 with tile run
+18. Times are in ps.
 
 ===============================  ==========  =========  ======  ===============  ======  ===============
 Registers behind                 Clock       Registers  SS      SS range         FF      FF range
                                                         mean                     mean
 ===============================  ==========  =========  ======  ===============  ======  ===============
-``status_*`` inputs              core_clk    704        539.7   483.1 to 605.1   294.0   259.1 to 335.5
-``status_ready``                 core_clk    1          541.5   505.4 to 577.5   288.8   270.0 to 307.5
-``grant_*``                      core_clk    576        556.5   507.7 to 600.9   305.7   276.0 to 331.7
-``s_axi_*`` inputs               axi_clk     21         534.8   500.1 to 570.0   292.2   273.0 to 311.4
-``s_axi_*`` outputs              axi_clk     36         534.3   499.8 to 570.0   292.1   273.0 to 311.3
-All registers of the top         core_clk    --         545.8   --               300.0   --
-All registers of the top         axi_clk     --         534.5   --               291.7   --
+``status_*`` inputs              core_clk    704        536.7   485.6 to 590.3   297.7   256.8 to 335.3
+``status_ready``                 core_clk    1          530.3   493.4 to 567.1   275.7   257.1 to 294.3
+``grant_*``                      core_clk    576        536.4   488.4 to 582.6   306.7   275.2 to 338.0
+``s_axi_*`` inputs               axi_clk     21         549.5   514.4 to 584.5   301.0   281.6 to 320.8
+``s_axi_*`` outputs              axi_clk     36         549.6   514.5 to 584.6   301.1   281.8 to 320.6
+All registers of the top         core_clk    --         532.8   --               295.7   --
+All registers of the top         axi_clk     --         549.6   --               300.8   --
 ===============================  ==========  =========  ======  ===============  ======  ===============
 
 The port budgets of section 5 count from the mean arrival at the block's
@@ -152,28 +152,28 @@ at the far end of each port path, by the mean of the table at each corner.
 The timing views give the spread of the same delays, without the derates,
 as the minimum and maximum clock tree paths of ``clk`` and ``axi_clk``,
 which a chip tree builder can take as the pins' insertion delay. At a clock
-slew of 0 ps the views of T30 give ``clk`` 438.9 to 575.6 ps at SS and 239.3
-to 317.7 ps at FF, and ``axi_clk`` 493.4 to 509.9 ps and 270.2 to 284.7 ps.
+slew of 0 ps the views of T34 give ``clk`` 430.3 to 535.6 ps at SS and 230.8
+to 310.9 ps at FF, and ``axi_clk`` 508.7 to 523.7 ps and 282.1 to 293.7 ps.
 Timed with the clock ideal at the block's pins instead, the views miss the
 budgets by some 500 ps at SS (record 12, on T27).
 
 Balanced to the mean arrivals above, the views agree with the routed top
-within 3 ps at the inputs and are 5 to 62 ps more pessimistic at the
-outputs on T30, because the routed top credits the clock path that a
-port's register shares with the reference register and a view cannot. At
-SS the setup slack of the scan outputs reads -0.5 ps in the views against
-+32.3 ps in the routed top of T30, and the views check of record 12, run
-again on T30, fails on that and on three output groups whose view reads
-more than its margin below the routed top (``s_axi_*`` outputs at SS,
-setup and hold, and ``status_ready`` setup at SS). A chip that times the
-block from its views must allow for that margin or take the routed top's
+within 3.2 ps in every port group at T34, against the routed top's slack
+without the common-path credit (``make check-views``, record 17). That
+credit, 7 to 59 ps on the outputs of T34, is the part of the clock path
+that a port's register shares with the reference register. The routed top
+counts it and a view cannot, and a chip's capture register shares none of
+the block's tree. The layout therefore repairs the outputs 30 ps tighter
+than their budgets, and every output meets its budget without the credit:
+the scan outputs, the tightest, keep +25.4 ps of setup at SS, and +22.3 ps
+in the views. A chip that times the block from its views gets the view's
 figure.
 
-The two clocks' insertion delays now lie 11.3 ps apart at SS and 8.3 ps at
-FF (core tree later), so the AXI master and the link layer are balanced
-against nearly the same figure. The ranges above hold the derates. The skew at the port
-registers without them is one of the checks of the sign-off run (section
-11).
+The two clocks' insertion delays lie 16.8 ps apart at SS and 5.1 ps at FF
+at the reference registers (AXI tree later), so the AXI master and the link
+layer are balanced against nearly the same figure. The ranges above hold
+the derates. The skew at the port registers without them is one of the
+checks of the sign-off run (section 11).
 
 4 Resets
 ========
@@ -243,21 +243,23 @@ timing view is typical only.
 5.2 Slack at the ports
 ----------------------
 
-The table gives the worst slack of each port group in the routed top of T30
-with the tiles of run 16, timed with its extracted parasitics against the
-budgets above (the flat session of record 12, run again). Times are in ps.
+The table gives the worst slack of each port group in the routed top of T34
+with the tiles of run 18, timed with its extracted parasitics against the
+budgets above (the flat session of ``make check-views``). The figures hold
+the common-path credit; the outputs' figures without it are section 3.2's.
+Times are in ps.
 
 ==============================  ========  =======  ========  =======
 Ports                           SS setup  SS hold  FF setup  FF hold
 ==============================  ========  =======  ========  =======
-``status_*`` inputs             +25.9     +50.0    +237.8    +25.5
-``status_ready``                +139.2    +163.0   +316.0    +69.0
-``grant_*``                     +66.8     +116.0   +262.6    +45.9
-``s_axi_*`` inputs              +623.5    +57.1    +881.8    +18.8
-``s_axi_*`` outputs             +827.3    +141.2   +982.6    +62.9
-``scan_in`` (functional mode)   +34.5     +51.5    +237.5    +27.8
-``scan_out`` (functional mode)  +32.3     +100.0   +243.7    +34.1
-``rst_n``, ``axi_rst_n``        +749.3    --       +852.6    --
+``status_*`` inputs             +36.8     +16.5    +236.6    +2.6
+``status_ready``                +103.9    +203.0   +298.9    +79.2
+``grant_*``                     +66.6     +86.6    +262.7    +39.8
+``s_axi_*`` inputs              +616.1    +37.4    +876.3    +9.4
+``s_axi_*`` outputs             +800.7    +142.1   +969.9    +62.3
+``scan_in`` (functional mode)   +59.1     +46.2    +226.8    +13.4
+``scan_out`` (functional mode)  +41.0     +117.0   +248.2    +35.1
+``rst_n``, ``axi_rst_n``        +745.5    --       +849.5    --
 ==============================  ========  =======  ========  =======
 
 6 Supply
@@ -304,8 +306,8 @@ rail (5 columns of 3 straps). The chip connects its bumps to them.
 6.3 IR analysis
 ---------------
 
-The static drop was computed by the sign-off command on T30 with tile run
-16 (record 16), with ideal supplies at the points of each rail's M9 straps
+The static drop was computed by the sign-off command on T34 with tile run
+18 (record 18), with ideal supplies at the points of each rail's M9 straps
 inside its bumps, 75 points a rail. The table gives the figures that it
 assumed and found (Power and IR report, section 2).
 
@@ -313,38 +315,38 @@ assumed and found (Power and IR report, section 2).
 Figure                             Value                                Run
 =================================  ===================================  ===========
 Supply                             0.70 V at TT                         --
-Power at full load                 32.12 mW (tiles at 2.664 mW each,    T30, run 16
+Power at full load                 31.43 mW (tiles at 2.560 mW each,    T34, run 18
                                    SRAM from its view, an estimate)
 Limit                              3% at 1.25 times full load, taken    --
                                    as 2.0% at the top and 0.4% in the
                                    tile at full load
-Worst drop, top                    11.18 mV (1.597%) VDD, 6.96 mV       T30
-                                   (0.995%) VSS
-Worst drop, tile                   1.52 mV (0.217%) VDD, 1.41 mV        run 16
-                                   (0.202%) VSS
+Worst drop, top                    11.17 mV (1.595%) VDD, 7.04 mV       T34
+                                   (1.006%) VSS
+Worst drop, tile                   1.85 mV (0.265%) VDD, 1.38 mV        run 18
+                                   (0.197%) VSS
 =================================  ===================================  ===========
 
 6.4 Power
 ---------
 
-The table gives the standard-cell power at TT of T30 with the tiles of
-run 16, with the bench's activity (``make power-top``, record 16). The SRAM
+The table gives the standard-cell power at TT of T34 with the tiles of
+run 18, with the bench's activity (``make power-top``, record 18). The SRAM
 is counted apart, at 2.96 mW from its Liberty view, an estimate, and is
 left out of the ratios.
 
 ==========  ===========================================  ==========  ======  =====
 Scenario    Bench run                                    Power (mW)  Ratio   Limit
 ==========  ===========================================  ==========  ======  =====
-Full load   ``workload``: all 64 inputs saturated        27.150      100%    --
-Idle        ``idle``: all ports up, no updates           3.430       12.6%   15%
-Partial     ``partial``: inputs and outputs 0 to 15      9.473       34.9%   35%
+Full load   ``workload``: all 64 inputs saturated        26.460      100%    --
+Idle        ``idle``: all ports up, no updates           3.272       12.4%   15%
+Partial     ``partial``: inputs and outputs 0 to 15      9.248       34.9%   35%
 ==========  ===========================================  ==========  ======  =====
 
-At full load each tile takes 2.683 to 2.698 mW and the top's own cells
-5.613 mW. Under partial load the two tiles with active ports take 2.236 and
-2.224 mW and the six others 0.451 to 0.462 mW. The partial-load ratio rose
-to 35.4% with the fixes of record 15 and came back to 34.9% with the
-leakage recovery of that record.
+At full load each tile takes 2.580 to 2.594 mW and the top's own cells
+5.757 mW. Under partial load the two tiles with active ports take 2.155 and
+2.144 mW and the six others 0.418 to 0.429 mW. Release 1.0 (T30) took
+27.150, 3.430 and 9.473 mW; release 1.1's target of 33% for the partial
+load is not met (record 17, section 5).
 
 7 Test
 ======
@@ -391,9 +393,10 @@ Port budgets               3 ns each way on every port
 Uncertainty, derates       as in the functional mode
 =========================  ===============================================
 
-In shift the routed top of T30 has +6,488.4 ps of setup slack at SS and
-+13.7 ps of hold slack at FF, and the tile of run 16 +6,175.9 ps and
-+5.9 ps, as the sign-off runs of record 16 give them.
+In shift the routed top of T34 has +6,484.3 ps of setup slack at SS and
++6.6 ps of hold slack at FF, and the tile of run 18 +6,178.6 ps and
++7.2 ps, as the sign-off runs of record 18 give them (the top's from the
+release run on the same layout).
 
 8 SRAM and its test
 ===================
@@ -464,33 +467,36 @@ analysis. The tile keeps 20 chains, of about 375 flops at 3 classes.
 
 ``make handoff`` copies each level's views into ``build/handoff``. The
 Hand-off manifest lists them, with what each leaves out. The views of
-record 16 come from commit a0d0b87. Release 1.0 passed at both levels (README, section 5). Record 12 gives the check
-that loads the top's views and compares them with the routed top, run
-again on T30 (section 3.2). The timing views are written without clock
+record 18 come from commit d1321be. Release 1.1's release run on them
+failed at the top on a planted fault's copy and is to be run again
+(README, section 5). ``make check-views`` loads the top's views and
+compares them with the routed top, and passed on T34 (section 3.2). The timing views are written without clock
 uncertainty, which the level that reads them applies.
 
 11 Open items
 =============
 
-The sign-off runs of record 16, on tile run 16 and T30 from a clean
+The sign-off runs of record 18, on tile run 18 and T34 from a clean
 checkout, end in ``SIGNOFF PASS sched_tile: 29 passed`` and ``SIGNOFF PASS
-sched_top: 30 passed``, and every own check of the project passes. The
-tile's drop, the port buffer and the flat timing check that were open at
-T27 are fixed (record 15). The items below remain.
+sched_top: 30 passed``, and every own check of the project passes, the
+views check among them. The release run on that build passed at the tile
+and failed at the top on a planted fault's copy, so release 1.1 is not made
+yet (README, section 5). The items below remain.
 
 ====  ==================================================  ===================================
 Item  Open item                                           State
 ====  ==================================================  ===================================
-O1    The top holds 40,919 standard cells in T30          open; record 11 gives the buffers
-      (21,990 at synthesis), against the plan's           by kind and cause, and one of its
-      estimate of 25,000                                  five proposals is applied
-O2    The balanced views read the outputs 5 to 62 ps      open, the views' pessimism at the
-      below the routed top, and the scan outputs'         outputs (section 3.2, record 12)
-      setup at SS at -0.5 ps against +32.3 ps
+O1    The top holds 34,822 standard cells in T34          pending for release 1.1's target
+      (21,990 at synthesis), against the plan's           of 32,000; record 17 gives them
+      estimate of 25,000                                  by kind and the attempts
+O2    Partial load takes 34.9% of full load, 0.1 point    pending for release 1.1's target
+      inside the specification's 35%                      of 33% (section 6.4, record 17)
 O3    One extraction per level, used at every corner      see the Hand-off manifest
 O4    The constraints source the sign-off command's       see the Hand-off manifest
       helper for the mean clock arrival
 O5    The SRAM has a typical timing view and no layout    estimates, section 8
 O6    Insertion delay at TT was not measured              SS and FF only (section 3.2)
-O7    Partial-load power keeps 0.1 point of margin        34.9% against 35% (section 6.4)
+O7    The views omit the common-path credit that the      by design; the outputs are laid out
+      routed top gives its outputs, 7 to 59 ps            to meet their budgets without it
+                                                          (section 3.2)
 ====  ==================================================  ===================================
