@@ -20,9 +20,13 @@ copied.
 
 The views below were built from a clean checkout of commit d1321be by
 release 1.1's sign-off run (record 18), from tile run 18 and top run T34,
-which that run rebuilt identically to the runs of record 17. The release
-run on that build passed at the tile and failed at the top on a planted
-fault's copy, so release 1.1 is not made yet (README, section 5). Release 1.0's views came from
+which that run rebuilt identically to the runs of record 17. Release 1.1's
+``make signoff`` built them again from an empty build folder at commit
+1e3284f, and its release run on that build gives SIGNOFF PASS at both
+levels (README, section 5.1). The two builds were not compared byte for
+byte, since the first was lost with its machine; in both the tile's views
+equal the committed ones (``rebuilt``, 4 of 4), and the sign-off figures
+agree with record 18's rows. Release 1.0's views came from
 commit a0d0b87 (record 16, tile run 16 and T30).
 
 ================  ========================  =========================================  ==========================  ============================================

@@ -20,8 +20,9 @@ as a whole, with the tiles already placed inside it.
 The figures in this document come from the layouts of tile run 18 and top
 run T34 (record 17), which hold the busy select in the top (Scheduler
 specification, section 2.2), unless a table names another run. Release 1.0
-was tile run 16 and top run T30 (record 16); release 1.1 is not made yet
-(README, section 5). Section 11 gives the sign-off runs. Each table names the run that gave its figures.
+was tile run 16 and top run T30 (record 16); release 1.1 is commit
+1e3284f, whose release run was made on the same layouts, rebuilt from an
+empty build folder (README, section 5.1). Section 11 gives the sign-off runs. Each table names the run that gave its figures.
 
 Function, ports, timing windows and registers are given in the Interface
 document. Sizes and their derivation are given in the Floorplan document.
@@ -467,9 +468,8 @@ analysis. The tile keeps 20 chains, of about 375 flops at 3 classes.
 
 ``make handoff`` copies each level's views into ``build/handoff``. The
 Hand-off manifest lists them, with what each leaves out. The views of
-record 18 come from commit d1321be. Release 1.1's release run on them
-failed at the top on a planted fault's copy and is to be run again
-(README, section 5). ``make check-views`` loads the top's views and
+record 18 come from commit d1321be, and were built again at commit
+1e3284f for release 1.1's release run (README, section 5.1). ``make check-views`` loads the top's views and
 compares them with the routed top, and passed on T34 (section 3.2). The timing views are written without clock
 uncertainty, which the level that reads them applies.
 
@@ -479,9 +479,10 @@ uncertainty, which the level that reads them applies.
 The sign-off runs of record 18, on tile run 18 and T34 from a clean
 checkout, end in ``SIGNOFF PASS sched_tile: 29 passed`` and ``SIGNOFF PASS
 sched_top: 30 passed``, and every own check of the project passes, the
-views check among them. The release run on that build passed at the tile
-and failed at the top on a planted fault's copy, so release 1.1 is not made
-yet (README, section 5). The items below remain.
+views check among them. Release 1.1's ``make signoff`` and ``make
+release`` at commit 1e3284f, on the same layouts rebuilt from an empty
+build folder, give SIGNOFF PASS at both levels (README, section 5.1). The
+items below remain.
 
 ====  ==================================================  ===================================
 Item  Open item                                           State
@@ -499,4 +500,10 @@ O6    Insertion delay at TT was not measured              SS and FF only (sectio
 O7    The views omit the common-path credit that the      by design; the outputs are laid out
       routed top gives its outputs, 7 to 59 ps            to meet their budgets without it
                                                           (section 3.2)
+O8    The constraints choose the register that the port   read the parasitics before the
+      budgets count from when they are read. A timer      constraints, as sign-off does
+      that reads them before the parasitics picks         (record 18, section 5)
+      another one: at the top's FF the input budgets
+      then start 6.2 ps earlier, and the top's hold
+      reads 4.3 ps lower on the same extraction
 ====  ==================================================  ===================================

@@ -134,7 +134,8 @@ do not: sign-off's slack check read +6.6 ps where the flow's report reads
 +2.6 ps at FF (status port 20 into ``data_voq[1]``), so sign-off reads
 4.0 ps more hold margin than the flow. On tile run 18 the two read +7.2 and
 +6.1 ps. The flow is the pessimistic side at both levels, and no end
-misses hold at sign-off; the difference was not traced to its cause. The
+misses hold at sign-off; the difference was not traced here (record 18,
+section 5, traces it). The
 tile keeps ``HOLD_SLACK_MARGIN = 10``, since ``make flat-timing`` reads
 hold inside a tile a few picoseconds worse flat: on T34 flat timing gave
 +6.9 ps at FF (func and shift) and +11.0 ps of setup at SS.
@@ -241,5 +242,6 @@ taken out of the slow view, a pin's arcs made 100 ps late, a LEF pin moved
 The top's tree options and the larger repeaters were tried in sessions of
 one step and were not built. The root gate of section 5 is an estimate
 from the figures of T34, not a design. The difference of 4.0 ps between
-the flow's and sign-off's hold on T34 was not traced. Power is the
+the flow's and sign-off's hold on T34 was not traced here; record 18,
+section 5, traces it. Power is the
 project's own estimate at TT with the bench's activity.
