@@ -21,17 +21,40 @@ proc side_root {net} {
     return 0
 }
 
-# Fills the lists gates and registers in the caller
-proc clock_pin_cells {} {
-    upvar 1 gates gates registers registers
+# The clock port drives one root buffer, clock_gates.tcl puts it in. Its
+# output is the net on which the root gates hang. Returns the buffer, or
+# NULL before it is put in.
+proc clock_root_buffer {} {
     set block [ord::get_db_block]
     set clock_pin [$block findBTerm clk]
     if {$clock_pin eq "NULL"} {
         utl::error FLW 911 "The tile has no clk port."
     }
+    set loads [[$clock_pin getNet] getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match clkbuf_root* [$inst getName]]} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+proc clock_root_net {} {
+    set buffer [clock_root_buffer]
+    if {$buffer eq "NULL"} {
+        return [[[ord::get_db_block] findBTerm clk] getNet]
+    }
+    return [[$buffer findITerm Y] getNet]
+}
+
+# Fills the lists gates and registers in the caller
+proc clock_pin_cells {} {
+    upvar 1 gates gates registers registers
+    set root      [clock_root_net]
     set gates     {}
     set registers {}
-    set nets      [list [$clock_pin getNet]]
+    set nets      [list $root]
     while {[llength $nets] > 0} {
         set nets [lassign $nets net]
         foreach iterm [$net getITerms] {
@@ -40,7 +63,7 @@ proc clock_pin_cells {} {
             if {[string match ICG* [$master getName]]} {
                 if {[lsearch -exact $gates $inst] < 0 && [[$iterm getMTerm] getName] eq "CLK"} {
                     lappend gates $inst
-                    if {$net eq [$clock_pin getNet]} {
+                    if {$net eq $root} {
                         set output [[$inst findITerm GCLK] getNet]
                         if {$output ne "NULL" && [side_root $output]} {
                             lappend nets $output

@@ -17,6 +17,31 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
 
+# ----------------------------------------------------------------------------
+# Root buffer at the clock pin
+# ----------------------------------------------------------------------------
+
+# The port drives one buffer, and the root gates, the tree and the ungated
+# registers hang on its output. Hung on the port itself, the root gates
+# took the port's slew: the timing model's minimum period, which counts
+# the largest slew that the clock pin allows (the last point of its clock
+# tree tables), then read 970.3 ps against 910.9 ps for the tile's own
+# paths (record 20, section 1).
+# Behind the buffer that slew is common to launch and capture.
+if {[clock_root_buffer] eq "NULL"} {
+    set dbu  [$block getDbUnitsPerMicron]
+    set root [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R \
+                  -net [get_nets -of_objects [get_ports clk]] \
+                  -location [list [expr {double($pin_x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] \
+                  -buffer_name clkbuf_root -net_name clkbuf_root_net]
+}
+set root_buffer [clock_root_buffer]
+if {$root_buffer eq "NULL"} {
+    utl::error FLW 916 "The root buffer at the clock pin was not put in."
+}
+set_dont_touch [get_cells [$root_buffer getName]]
+[[$root_buffer findITerm Y] getNet] setSigType CLOCK
+
 clock_pin_cells
 
 # ----------------------------------------------------------------------------
@@ -25,7 +50,7 @@ clock_pin_cells
 
 # Every other row above the core's south edge, twelve cells a row 1.5 um
 # apart, filled from the pin's column outwards
-set cells      [concat $gates $registers]
+set cells      [concat [list $root_buffer] $gates $registers]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -57,4 +82,4 @@ foreach inst $cells {
     }
 }
 
-utl::info FLW 913 "Moved [llength $gates] clock gates and [llength $registers] ungated registers to the clock pin."
+utl::info FLW 913 "Moved the root buffer, [llength $gates] clock gates and [llength $registers] ungated registers to the clock pin."

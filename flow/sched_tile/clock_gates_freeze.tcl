@@ -16,7 +16,11 @@ source [file join [file dirname [info script]] .. common scan_enable.tcl]
 # fixed, so that the stock detailed placement and its wire-length pass
 # leave them where they are
 detailed_placement
-foreach inst [concat $gates $registers] {
+set root_buffer [clock_root_buffer]
+if {$root_buffer eq "NULL"} {
+    utl::error FLW 917 "The tile's clock port has no root buffer."
+}
+foreach inst [concat [list $root_buffer] $gates $registers] {
     $inst setPlacementStatus FIRM
 }
 

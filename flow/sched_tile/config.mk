@@ -45,8 +45,15 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES)
 # 1.08 um from the south and west edges, on the grid of the rails and
 # sites, which leaves the spine edge room for pin access below the first
 # row. The north and east margins are 1.134 um.
-export DIE_AREA            = 0 0 85.104 85.104
-export CORE_AREA           = 1.08 1.08 83.97 83.97
+#
+# Release 1.2's tile (build 19d) routed at 40,317 cells and 5,160 um2 of
+# cells, 75.1% of that core, after the root gates and the visit clear. The
+# outline follows: 5,160 um2 at 72% is 7,167 um2, 84.7 um square. The core
+# is now 313 rows by 1,565 sites (84.51 um square, 7,142 um2), for about
+# 72.2%, and the die of 86.832 um is 201 steps of 0.432 um. The north and
+# east margins are 1.242 um.
+export DIE_AREA            = 0 0 86.832 86.832
+export CORE_AREA           = 1.08 1.08 85.59 85.59
 
 export PRE_FLOORPLAN_TCL   = $(COMMON_FLOW)/dont_use.tcl
 export FOOTPRINT_TCL       = $(TILE_FLOW)/pins.tcl
