@@ -327,8 +327,11 @@ def check_clock_run(role, power, clock_only, kinds, timer, tolerance, failures):
         watts = sum(clock_only[name][1] for name in switching)
         failures.append(f"{role}: {len(switching)} flip-flops switch in the clock-only run "
                         f"({1e3 * watts:.3f} mW), so their outputs were not held still")
+    # A clock pin's internal power depends on the state of the data pin, which
+    # the clock-only run holds still, so a flip-flop whose output never moves
+    # can read a few parts per million more there
     above = [name for name, kind in kinds.items()
-             if kind == "register" and clock_only[name][0] > power[name][0] + 1e-6 * abs(power[name][0]) + 1e-15]
+             if kind == "register" and clock_only[name][0] > power[name][0] + 1e-4 * abs(power[name][0]) + 1e-15]
     if above:
         failures.append(f"{role}: {len(above)} flip-flops draw more internal power in the clock-only run, "
                         f"such as {above[0]}")
