@@ -26,6 +26,8 @@
 # them.
 #   LEVEL_RECOVER_MARGIN  setup slack kept, in ps
 
+source [file join [file dirname [info script]] held_nets.tcl]
+
 proc leakage_pin_slacks {inst} {
     set worst_setup 1e30
     set worst_hold  1e30
@@ -75,6 +77,15 @@ proc leakage_slacks {pins} {
 proc recover_leakage {margin} {
     set block   [ord::get_db_block]
     set db      [ord::get_db]
+
+    # Cells on the trees of the inputs that case analysis holds keep their
+    # flavour. The timer gives those nets no slew, and in T39 a raised
+    # buffer broke the slew limit of a tile's scan_en pin at sign-off.
+    set held [dict create]
+    foreach net [held_tree_nets {scan_en test_mode}] {
+        dict set held [$net getName] 1
+    }
+
     set tried   0
     set swapped 0
     set to_lvt  0
@@ -91,7 +102,8 @@ proc recover_leakage {margin} {
         set clock 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            if {[$iterm isOutputSignal] && $net ne "NULL" && \
+                    ([$net getSigType] eq "CLOCK" || [dict exists $held [$net getName]])} {
                 set clock 1
             }
         }
