@@ -19,34 +19,42 @@ and AXI at the west end, grants at the east end.
 
 All sizes follow from the tile's abstract, which the floorplan scripts read
 from its LEF, and from the number of SRAMs, which they count. The table
-below gives them for the tile of run 13 (85.104 x 85.104 um) and the top of
-run T27, as the floorplan log and the routed database of T27 give them.
-Every coordinate is in um from the die's lower left corner.
+below gives them for the tile of run 20 (86.832 x 86.832 um) and the top of
+run T39, as the floorplan log of T39 gives them. Every coordinate is in um
+from the die's lower left corner.
 
 ==========================  ==================  ==========================================
 Item                        Value               Basis
 ==========================  ==================  ==========================================
-Tile                        85.104 x 85.104     tile's abstract (run 13), square
+Tile                        86.832 x 86.832     tile's abstract (run 20), square
 Margin, die to core         2.16                8 rows, on every edge
 Spine height                64.80               horizontal routing demand, section 2
-Column pitch                95.040              tile plus the widest channel on the
+Column pitch                96.768              tile plus the widest channel on the
                                                 0.432 um tile grid
 Channel between columns     9.936               limit 10
-Die height                  239.76              margins, two tiles and the spine, on the
+Die height                  244.08              margins, two tiles and the spine, on the
                                                 2.16 um grid
-Die width                   479.52              twice the height (2.00:1), at which the
+Die width                   488.16              twice the height (2.00:1), at which the
                                                 bump columns fit, section 7
-West end, east end          54.432, 54.864      die width less the tile array (370.224),
+West end, east end          55.728, 55.296      die width less the tile array (377.136),
                                                 split on the 0.432 um tile grid
 ==========================  ==================  ==========================================
 
-The die is 109.296 um wider than the tile array. Half of that falls between
-two steps of the tile grid, so the west end is one step narrower than the east
-end. The channel between columns 1 and 2 (x 234.576 to 244.512) therefore has
-its centre 0.216 um west of the die's centre line (x 239.76). Both clocks
-enter in that channel from the south edge. From the centre the tree reaches
-the east grant registers over about 225 um, against about 465 um from the west
-edge, and those registers drive the outputs with the tightest budget (475 ps).
+The die is 111.024 um wider than the tile array. Half of that falls between
+two steps of the tile grid, so the east end is one step narrower than the
+west end. The channel between columns 1 and 2 (x 239.328 to 249.264)
+therefore has its centre 0.216 um east of the die's centre line (x 244.08).
+Both clocks enter in that channel from the south edge. From the centre the
+tree reaches the east grant registers over half the die's width, where
+from the west edge it would cross all of it, and those registers drive
+the outputs with the tightest budget (475 ps).
+
+Release 1.2 grew the tile from 85.104 um (run 13 to run 19e) to 86.832 um,
+to keep it at 72% after the root gates (record 20, section 2). The
+coordinates of sections 3 to 10 were read from T27, on the die of
+479.52 x 239.76 um, and were not read again on T39. On T39 the tiles stand
+1.728 um further apart for each tile to their west or south, and the spine
+is 64.908 um high between the rows (y 88.992 to 153.900).
 
 2 Spine height
 ==============
@@ -307,7 +315,13 @@ free-running clock, twelve cells a row on every other row from the core's
 south edge. Since record 19 it also holds the three root gates, over the
 input side, the output side and the busy map, with the gates and enable
 registers behind them, which the script finds by following each root's
-output net: 51 gates and 29 registers in tile run 19d. The root gates'
+output net: 51 gates and 29 registers in tile run 20. Since record 20 the
+clock port drives one root buffer (``clkbuf_root``, BUFx6f), placed first
+in the box at the clock pin's column, and every gate, tree buffer and
+register of the clock hangs on its output. A gate on the port's own net
+took the whole slew at the tile's clock pin, which the timing view counts
+at its largest value, and the slow view's minimum period rose to 970.3 ps
+(record 20, section 1). The root gates'
 enables come from registers, and their gating checks at SS hold 17.1 to
 48.7 ps on the routed tile (record 19, section 4).
 

@@ -312,7 +312,13 @@ while any valid bit of the group arrives or is held, and the data bits of each
 status register are gated by their valid bit behind that gate. Each tile's VOQ state is gated per input by that input's update valid or
 its own clear. Beat registers are gated as section 2.2 says.
 
-Each tile has three root gates at its clock pin, over its input side, its
+The tile's clock pin drives one root buffer, placed at the pin, and every
+gate, tree buffer and ungated register of the tile hangs on its output.
+The tile's timing view counts its minimum period at the largest slew that
+its clock pin allows, and the buffer keeps that slew common to launch and
+capture.
+
+Each tile has three root gates behind that buffer, over its input side, its
 output side and its busy map. Their enables are formed from registers that
 sit near the clock pin or whose paths leave ample time, because a gate at
 the root of the tree sees the clock early. The table below gives what hangs

@@ -227,7 +227,8 @@ HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 # The tile's functional constraints at the slow corner with one input
 # budget moved by 10 ps and one output left out. The target passes only
-# when the comparison fails on exactly those two ports.
+# when the comparison fails on exactly those two ports. Each slack is
+# rounded to 0.001 ps, so their difference may read 9.999 ps.
 HANDOFF_SDC_FAULTS := tests/cases/integration_sdc_bad.txt
 
 check-handoff-sdc-bad: $(addprefix $(HANDOFF_WORK)/sched_tile/,sched_tile_func_slow.sdc project_func_slow.tsv \
@@ -242,7 +243,7 @@ check-handoff-sdc-bad: $(addprefix $(HANDOFF_WORK)/sched_tile/,sched_tile_func_s
 	-python3 scripts/handoff/compare_slack.py $(call handoff_case,sched_tile,func_slow,$(HANDOFF_BAD)) \
 	    --tolerance $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_BAD)/sdc_check.txt
 	@cat $(HANDOFF_BAD)/sdc_check.txt
-	@grep -q '^    status_voq\[5\] setup: .* (-10\.000 ps)$$' $(HANDOFF_BAD)/sdc_check.txt \
+	@grep -q '^    status_voq\[5\] setup: .* (-\(9\.99[0-9]\|10\.00[0-9]\) ps)$$' $(HANDOFF_BAD)/sdc_check.txt \
 	    && grep -q '^    status_voq\[5\] input delay -clock .* -max: .* in the integration ones$$' $(HANDOFF_BAD)/sdc_check.txt \
 	    && grep -q '^    spine_out\[7\] setup: .*, none with the integration ones$$' $(HANDOFF_BAD)/sdc_check.txt \
 	    && grep -q '^    spine_out\[7\] hold: .*, none with the integration ones$$' $(HANDOFF_BAD)/sdc_check.txt \

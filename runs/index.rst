@@ -48,6 +48,8 @@ Run  Core (um)  Stage       WNS     TNS    Hold    Overflow  DRC   Area (um2)   
 19c  82.89      GDS         +7.6    0      +6.1    --        0     5,105 (74.3%)   19_release_1_2
 19d  82.89      GDS         -5.8    -23.6  +5.4    --        0     5,161 (75.1%)   19_release_1_2
 19e  82.89      GDS         +10.7   0      +5.4    --        0     5,161 (75.1%)   19_release_1_2
+20a  82.89      GDS         +10.6   0      +7.3    --        0     -- (75.1%)      20_release_1_2
+20   84.51      GDS         +10.9   0      +5.3    --        0     5,142 (72.0%)   20_release_1_2
 ===  =========  ==========  ======  =====  ======  ========  ====  ==============  ==========
 
 The figures come from these commands:
@@ -178,6 +180,7 @@ T35  GDS           routed     +15.4   0         +5.2   --        0      36,666 (
 T36  GDS           routed     +13.6   0         +7.0   --        0      34,206 (57.5%)  19_release_1_2
 T37  GDS           routed     +15.6   0         +5.3   --        0      36,485 (57.6%)  19_release_1_2
 T38  GDS           routed     +15.7   0         +6.4   --        0      35,996 (57.7%)  19_release_1_2
+T39  GDS           routed     +24.0   0         +7.5   --        0      34,994 (57.5%)  20_release_1_2
 ===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
 
 The figures come from these commands: placement from ``make report-top``,
@@ -215,4 +218,11 @@ T38 are built on tile runs 19a to 19d. Runs 19a, 19b, T35 and T36 used the
 flow of release 1.1, the others the parasitics-first flow; 19e adds the
 tile's routed repair and was not built into a top. The tile runs used 6
 threads but 19d (8), the top runs 6 threads but T38 (8).
+
+Tile run 20a adds the root clock buffer to 19e's floorplan (trial build G,
+40,136 cells, its area not read). Tile run 20 and T39 add the grown outline
+of record 20, section 2 (T39 on a die of 488.16 x 244.08 um), and are
+built from the floorplan on with 8 threads (trial build H). The ``make
+signoff`` of record 20, from a clean checkout with an empty build folder,
+rebuilt both to the same DEF files.
 
