@@ -12,17 +12,22 @@ Integration notes
 
 ``sched_top`` is the 64-port packet-mode DRRM scheduler of the router fabric,
 built in the ASAP7 kit for 1.05 GHz at the slow corner. It is one hardened
-block of 479.52 x 239.76 um that contains eight copies of the hardened tile
+block of 488.16 x 244.08 um that contains eight copies of the hardened tile
 ``sched_tile``, the spine, the ageing sweep with one SRAM, the AXI4-Lite
 registers and the SRAM test. ``CLASSES`` is 1. The chip places the block
 as a whole, with the tiles already placed inside it.
 
-The figures in this document come from the layouts of tile run 18 and top
-run T34 (record 17), which hold the busy select in the top (Scheduler
-specification, section 2.2), unless a table names another run. Release 1.0
-was tile run 16 and top run T30 (record 16); release 1.1 is commit
-1e3284f, whose release run was made on the same layouts, rebuilt from an
-empty build folder (README, section 5.1). Section 11 gives the sign-off runs. Each table names the run that gave its figures.
+Release 1.2 is built from tile run 20 and top run T40 (record 20), whose
+tile has root clock gates behind a root buffer at its clock pin and an
+outline of 86.832 um. The outline, the pins' edges, the sign-off, power,
+IR and scan figures below come from those layouts where a table names
+run 20 or T40. The clock latencies, port group slacks and view comparisons
+of sections 3 and 4 were read on tile run 18 and top run T34 (release 1.1,
+record 17) and were not read again on release 1.2's layouts; the
+integration SDCs of ``make handoff`` give each port budget of T40 as a
+number (section 10). Release 1.0 was tile run 16 and top run T30 (record
+16), and release 1.1 is commit 1e3284f (README, section 5). Section 11
+gives the sign-off runs. Each table names the run that gave its figures.
 
 Function, ports, timing windows and registers are given in the Interface
 document. Sizes and their derivation are given in the Floorplan document.
@@ -39,10 +44,10 @@ the block's lower left corner, as drawn (R0).
 =========================  ===================  ==========================
 Item                       Value                Source
 =========================  ===================  ==========================
-Outline                    479.52 x 239.76      top LEF, T27
-Area                       114,970 um2          top LEF, T27
+Outline                    488.16 x 244.08      top LEF, T40
+Area                       119,150 um2          top LEF, T40
 Core margin                2.16 on every edge   Floorplan, section 1
-Tile                       85.104 x 85.104      tile LEF, run 13
+Tile                       86.832 x 86.832      tile LEF, run 20
 Placement grid of a tile   0.432 um in x        Floorplan, section 3
 =========================  ===================  ==========================
 
@@ -51,7 +56,9 @@ Placement grid of a tile   0.432 um in x        Floorplan, section 3
 
 The block has 1,759 signal pins (T27), each 0.3 um deep at the edge of the
 outline. They are listed below by edge, with the centre lines of the first
-and last pins.
+and last pins as T27 placed them on its die of 479.52 x 239.76 um. T40
+places them by the same rules along its larger edges, and its LEF gives
+their exact shapes.
 
 =====  ===============================================  =====  =====  ================================
 Edge   Ports                                            Pins   Layer  Place
@@ -307,47 +314,47 @@ rail (5 columns of 3 straps). The chip connects its bumps to them.
 6.3 IR analysis
 ---------------
 
-The static drop was computed by the sign-off command on T34 with tile run
-18 (record 18), with ideal supplies at the points of each rail's M9 straps
-inside its bumps, 75 points a rail. The table gives the figures that it
-assumed and found (Power and IR report, section 2).
+The static drop was computed by the sign-off command on T40 with tile run
+20 (record 20, section 4.2), with ideal supplies at the points of each
+rail's M9 straps inside its bumps, 75 points a rail. The table gives the
+figures that it assumed and found (Power and IR report, section 2).
 
 =================================  ===================================  ===========
 Figure                             Value                                Run
 =================================  ===================================  ===========
 Supply                             0.70 V at TT                         --
-Power at full load                 31.43 mW (tiles at 2.560 mW each,    T34, run 18
+Power at full load                 31.18 mW (tiles at 2.564 mW each,    T40, run 20
                                    SRAM from its view, an estimate)
 Limit                              3% at 1.25 times full load, taken    --
                                    as 2.0% at the top and 0.4% in the
                                    tile at full load
-Worst drop, top                    11.17 mV (1.595%) VDD, 7.04 mV       T34
-                                   (1.006%) VSS
-Worst drop, tile                   1.85 mV (0.265%) VDD, 1.38 mV        run 18
-                                   (0.197%) VSS
+Worst drop, top                    10.7 mV (1.525%) VDD, 8.28 mV        T40
+                                   (1.183%) VSS
+Worst drop, tile                   1.56 mV (0.223%) VDD, 1.03 mV        run 20
+                                   (0.148%) VSS
 =================================  ===================================  ===========
 
 6.4 Power
 ---------
 
-The table gives the standard-cell power at TT of T34 with the tiles of
-run 18, with the bench's activity (``make power-top``, record 18). The SRAM
+The table gives the standard-cell power at TT of T40 with the tiles of
+run 20, with the bench's activity (``make power-top``, record 20). The SRAM
 is counted apart, at 2.96 mW from its Liberty view, an estimate, and is
 left out of the ratios.
 
 ==========  ===========================================  ==========  ======  =====
 Scenario    Bench run                                    Power (mW)  Ratio   Limit
 ==========  ===========================================  ==========  ======  =====
-Full load   ``workload``: all 64 inputs saturated        26.460      100%    --
-Idle        ``idle``: all ports up, no updates           3.272       12.4%   15%
-Partial     ``partial``: inputs and outputs 0 to 15      9.248       34.9%   35%
+Full load   ``workload``: all 64 inputs saturated        26.216      100%    --
+Idle        ``idle``: all ports up, no updates           2.633       10.0%   15%
+Partial     ``partial``: inputs and outputs 0 to 15      8.535       32.6%   35%
 ==========  ===========================================  ==========  ======  =====
 
-At full load each tile takes 2.580 to 2.594 mW and the top's own cells
-5.757 mW. Under partial load the two tiles with active ports take 2.155 and
-2.144 mW and the six others 0.418 to 0.429 mW. Release 1.0 (T30) took
-27.150, 3.430 and 9.473 mW; release 1.1's target of 33% for the partial
-load is not met (record 17, section 5).
+At full load each tile takes 2.588 to 2.602 mW and the top's own cells
+5.466 mW. Under partial load the two tiles with active ports take 2.116 and
+2.107 mW and the six others 0.344 to 0.349 mW. Release 1.1 (T34) took
+26.460, 3.272 and 9.248 mW. Release 1.2's target of 33% for the partial
+load is met.
 
 7 Test
 ======
@@ -404,10 +411,9 @@ Port budgets               3 ns each way on every port
 Uncertainty, derates       as in the functional mode
 =========================  ===============================================
 
-In shift the routed top of T34 has +6,484.3 ps of setup slack at SS and
-+6.6 ps of hold slack at FF, and the tile of run 18 +6,178.6 ps and
-+7.2 ps, as the sign-off runs of record 18 give them (the top's from the
-release run on the same layout).
+In shift the routed top of T40 has +6,480.8 ps of setup slack at SS and
++4.1 ps of hold slack at FF, and the tile of run 20 +6,177.1 ps and
++7.1 ps, as the sign-off runs of record 20, section 4.2, give them.
 
 8 SRAM and its test
 ===================
@@ -478,33 +484,35 @@ analysis. The tile keeps 20 chains, of about 375 flops at 3 classes.
 
 ``make handoff`` copies each level's views into ``build/handoff``. The
 Hand-off manifest lists them, with what each leaves out. The views of
-record 18 come from commit d1321be, and were built again at commit
-1e3284f for release 1.1's release run (README, section 5.1). ``make check-views`` loads the top's views and
-compares them with the routed top, and passed on T34 (section 3.2). The timing views are written without clock
-uncertainty, which the level that reads them applies.
+release 1.2 come from commit ff6420d (record 20, section 4.2), and the
+release run at commit 4fff5c8 used the same build (README, section 5.1).
+``make check-views`` loads the top's views and compares them with the
+routed top, and passed on T40 within 3.5 ps in every compared port group.
+The timing views are written without clock uncertainty, which the level
+that reads them applies.
 
 11 Open items
 =============
 
-The sign-off runs of record 18, on tile run 18 and T34 from a clean
-checkout, end in ``SIGNOFF PASS sched_tile: 29 passed`` and ``SIGNOFF PASS
-sched_top: 30 passed``, and every own check of the project passes, the
-views check among them. Release 1.1's ``make signoff`` and ``make
-release`` at commit 1e3284f, on the same layouts rebuilt from an empty
-build folder, give SIGNOFF PASS at both levels (README, section 5.1). The
-items below remain.
+The sign-off runs of record 20, on tile run 20 and T40 from a clean
+checkout with an empty build folder, end in ``SIGNOFF PASS sched_tile: 29
+passed`` and ``SIGNOFF PASS sched_top: 30 passed``, and every own check of
+the project passes, the views and hand-off checks among them. The items
+below remain.
 
 ====  ==================================================  ===================================
 Item  Open item                                           State
 ====  ==================================================  ===================================
-O1    The top holds 34,822 standard cells in T34          pending for release 1.1's target
-      (21,990 at synthesis), against the plan's           of 32,000; record 17 gives them
-      estimate of 25,000                                  by kind and the attempts
-O2    Partial load takes 34.9% of full load, 0.1 point    pending for release 1.1's target
-      inside the specification's 35%                      of 33% (section 6.4, record 17)
+O1    The top holds 34,994 standard cells in T40          pending for the targets of 32,000
+      (21,990 at synthesis), against the plan's           (release 1.1) and 34,822 (release
+      estimate of 25,000                                  1.2); record 20 gives them by kind
+O2    The flow's routed reports read the top's hold at    pending for the 2 ps target; the
+      FF 3.7 ps better than sign-off (+7.8 ps against     block's hold is signed off at +4.1
+      +4.1 ps)                                            ps (record 20, section 5)
 O3    One extraction per level, used at every corner      see the Hand-off manifest
-O4    The constraints source the sign-off command's       see the Hand-off manifest
-      helper for the mean clock arrival
+O4    The mode constraints source the sign-off            the integration SDCs give every
+      command's helper for the mean clock arrival         budget as a number (Hand-off
+                                                          manifest, section 2)
 O5    The SRAM has a typical timing view and no layout    estimates, section 8
 O6    Insertion delay at TT was not measured              SS and FF only (section 3.2)
 O7    The views omit the common-path credit that the      by design; the outputs are laid out

@@ -181,6 +181,7 @@ T36  GDS           routed     +13.6   0         +7.0   --        0      34,206 (
 T37  GDS           routed     +15.6   0         +5.3   --        0      36,485 (57.6%)  19_release_1_2
 T38  GDS           routed     +15.7   0         +6.4   --        0      35,996 (57.7%)  19_release_1_2
 T39  GDS           routed     +24.0   0         +7.5   --        0      34,994 (57.5%)  20_release_1_2
+T40  GDS           routed     +20.5   0         +7.8   --        0      34,994 (57.5%)  20_release_1_2
 ===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
 
 The figures come from these commands: placement from ``make report-top``,
@@ -222,7 +223,11 @@ threads but 19d (8), the top runs 6 threads but T38 (8).
 Tile run 20a adds the root clock buffer to 19e's floorplan (trial build G,
 40,136 cells, its area not read). Tile run 20 and T39 add the grown outline
 of record 20, section 2 (T39 on a die of 488.16 x 244.08 um), and are
-built from the floorplan on with 8 threads (trial build H). The ``make
-signoff`` of record 20, from a clean checkout with an empty build folder,
-rebuilt both to the same DEF files.
+built from the floorplan on with 8 threads (trial build H). The first
+``make signoff`` of record 20 rebuilt both to the same DEF files, and T39
+failed sign-off on one tile pin's slew. T40 is T39 rebuilt from the global
+route on with the leakage recovery that leaves the held inputs' trees
+alone (trial build J). The second ``make signoff`` of record 20, from a
+clean checkout with an empty build folder, rebuilt run 20 and T40 to the
+same DEF files, and T40 is the top of release 1.2.
 
