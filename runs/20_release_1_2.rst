@@ -231,7 +231,11 @@ failed on its own pattern: the moved input's setup slack fell by 9.999 ps,
 where the pattern asked for 10.000 ps, although the comparison failed on
 exactly the two planted ports as it must. Both slacks are rounded to
 0.001 ps, and the pattern now takes 9.990 to 10.009 ps (commit ff6420d).
-The target passed on that build with the new pattern.
+The target passed on that build with the new pattern. Commit ff6420d
+also carried changes that its message does not name: the Floorplan
+document's and the specification's text on the root buffer, the run
+table's rows of runs 20a, 20 and T39, and the pictures of build H. None of
+them is an input of the build.
 
 4.2 Second run
 --------------
