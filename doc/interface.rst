@@ -128,7 +128,9 @@ The link layer must follow these rules.
    flush it.
 2. It sends an update only when its own view of the VOQ changes. Sending the
    state that the scheduler already holds is allowed, but never in the cycle
-   in which that VOQ is granted or in the cycle before.
+   in which that VOQ is granted or in the cycle before. The report of a new
+   head after a granted last cell is not such a repeat, since the tile clears
+   the VOQ.
 3. After each grant it reports the VOQ's new head within the windows of
    section 5.
 4. After ``status_ready`` rises it reports every non-empty VOQ again.
@@ -171,7 +173,7 @@ clear of that VOQ (at the ports in cycle G-1)            the update is lost
 An update at the ports in cycle G                        written after the
                                                          clear, so it stands
 A clear from the link layer after the slot's request     the slot's grant still
-arbitration (G-7 to G-2)                                 appears; the link
+arbitration (G-8 to G-2)                                 appears; the link
                                                          layer sends no cell
                                                          and the pair is not
                                                          held
@@ -226,6 +228,9 @@ the core domain. An AXI reset alone leaves the grant counters and
 ``BIST_STATUS`` as they are, since they belong to the core domain, and a
 running test goes on.
 
+A grant can still appear at the first and second ``clk`` edges after
+``rst_n`` falls, and the link layer may use or ignore it.
+
 8 AXI4-Lite slave
 =================
 
@@ -236,7 +241,9 @@ and one read outstanding at most. Every response is OKAY. ``awready`` and
 fields in bytes whose ``wstrb`` bit is set.
 
 The register map is below. Reads of unlisted addresses return zero, and
-writes to them are ignored.
+writes to them are ignored. Address bits 1:0 are ignored. Write-only
+registers, and bits outside the listed fields, read as zero, and writes to
+those bits are ignored.
 
 ======  ================  ======  ==========  ==================================
 Offset  Name              Access  Reset       Fields
@@ -244,7 +251,10 @@ Offset  Name              Access  Reset       Fields
 0x000   ``ID``            RO      0x4452524D  identification
 0x004   ``PARAMS``        RO      --          7:0 ports (64), 9:8 ``CLASSES``
 0x008   ``CONTROL``       WO      0           bit 0: write 1 to clear every
-                                              grant counter
+                                              grant counter. The counters
+                                              clear at the first ``clk``
+                                              edge after the write's
+                                              handshake
 0x00C   ``AGE_LIMIT``     RW      4           3:0 age at which an input is
                                               aged; 0 turns ageing off
 0x010   ``BIST_CONTROL``  WO      0           bit 0: write 1 to start the SRAM
@@ -269,6 +279,8 @@ A write of ``AGE_LIMIT`` during a visit                  the new limit applies
                                                          that samples it;
                                                          either is allowed
 A BIST start while BIST runs                             ignored
+A read of ``BIST_STATUS`` taken at or after the start's   busy until the test
+write handshake                                          ends
 A read of ``BIST_STATUS`` after the test                 done stays set until
                                                          the next start or a
                                                          core reset

@@ -109,11 +109,14 @@ not age.
 
 After a core reset the SRAM content is unknown. The sweep first runs a
 clearing pass of 64 slots that writes zeros to rows 0 to 63 in turn and
-sends an aged row of zeros for each. No refusal mask is taken then.
+sends an aged row of zeros for each. No refusal mask is taken then, and
+``refused`` and ``granted`` keep their bits until the first visit of each
+output. The sweep then goes on with row 0.
 
-The sweep runs in a slot when any row of any class holds a non-zero age, or
-when a request has been seen in the last 67 slots. Otherwise it stops, with
-both SRAMs disabled, and continues from the same place when it runs again.
+The sweep runs in slot s when a row of any class holds a non-zero age after
+the write of slot s-1, or when a request was sent in one of slots s-67 to
+s-1. Otherwise it stops, with every SRAM disabled, and continues from the
+same place when it runs again.
 
 1.4 Counters
 ------------
@@ -128,8 +131,10 @@ Writing ``BIST_CONTROL`` starts a March C- test of every SRAM, with words of
 all zeros and all ones: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
 down (r1, w0); up (r0). The test takes the SRAMs from the sweep at the next
 slot boundary and holds them until it ends. Each SRAM's fail bit is set on
-any read that differs from the expected word. Since the last element reads
-zeros, every age is zero at the end, and the sweep continues after it.
+any read that differs from the expected word. The test makes one SRAM
+access a cycle, 640 in all, from that boundary. Since the last element reads
+zeros, every age is zero at the end, and the sweep, or its clearing pass,
+continues from the row at which the test took the SRAMs.
 
 2 Slot pipeline
 ===============
