@@ -9,6 +9,7 @@ module axi_regs #(
     input  wire               axi_clk,
     input  wire               axi_reset,
     input  wire               core_reset_any,
+    input  wire               core_reset_first,
     input  wire               scan_en,
 
     input  wire               s_axi_awvalid,
@@ -22,7 +23,7 @@ module axi_regs #(
     input  wire               s_axi_bready,
     output wire [1:0]         s_axi_bresp,
     input  wire               s_axi_arvalid,
-    output reg                s_axi_arready,
+    output wire               s_axi_arready,
     input  wire [11:0]        s_axi_araddr,
     output reg                s_axi_rvalid,
     input  wire               s_axi_rready,
@@ -59,10 +60,17 @@ module axi_regs #(
     wire blocked;
     wire root_clk;
     reg  write_accept;
+    reg  read_accept;
     reg  read_pending;
     reg  [9:0] read_address;
 
-    // No new transfer while either domain is in reset
+    // No new transfer while either domain is in reset. The ready registers
+    // take this on axi_clk edges, so the ready outputs are also gated with
+    // the core domain's first reset register, which rises one clk edge
+    // before the domain's reset. No address handshake is then taken at or
+    // after the edge at which that reset rises, in either phase of axi_clk.
+    // The gate's path from a clk edge in mid axi_clk cycle to the ports has
+    // one clk cycle, so the register drives the gates alone.
     assign blocked = axi_reset | core_reset_any;
 
     // ------------------------------------------------------------------------
@@ -75,7 +83,7 @@ module axi_regs #(
                          s_axi_awvalid  |
                          s_axi_wvalid   |
                          s_axi_arvalid  |
-                         ~s_axi_arready |
+                         ~read_accept   |
                          s_axi_bvalid   |
                          clear_command  |
                          bist_command;
@@ -92,6 +100,8 @@ module axi_regs #(
     // ------------------------------------------------------------------------
 
     wire [9:0] write_address;
+    wire       write_ready;
+    wire       write_start;
     wire       write_byte0;
 
     // awready and wready rise together, one cycle after both are valid
@@ -103,17 +113,23 @@ module axi_regs #(
         end
     end
 
-    assign s_axi_awready = write_accept;
-    assign s_axi_wready  = write_accept;
+    // A write takes effect, and is answered, only at its handshake: with
+    // both valid signals high at an edge at which the ready outputs are high.
+    // A write that the master drops before it, as in an AXI reset, has no
+    // effect.
+    assign write_ready   = write_accept & ~core_reset_first;
+    assign write_start   = write_ready & s_axi_awvalid & s_axi_wvalid;
+    assign s_axi_awready = write_ready;
+    assign s_axi_wready  = write_ready;
     assign s_axi_bresp   = 2'b00;
 
     assign write_address = s_axi_awaddr[11:2];
-    assign write_byte0   = write_accept & s_axi_wstrb[0];
+    assign write_byte0   = write_start & s_axi_wstrb[0];
 
     always @(posedge root_clk) begin
         if (axi_reset) begin
             s_axi_bvalid <= 1'b0;
-        end else if (write_accept) begin
+        end else if (write_start) begin
             s_axi_bvalid <= 1'b1;
         end else if (s_axi_bready) begin
             s_axi_bvalid <= 1'b0;
@@ -146,15 +162,16 @@ module axi_regs #(
     wire       read_start;
     reg [31:0] read_value;
 
-    assign read_start  = s_axi_arvalid & s_axi_arready;
-    assign count_index = read_address[5:0];
-    assign s_axi_rresp = 2'b00;
+    assign s_axi_arready = read_accept & ~core_reset_first;
+    assign read_start    = s_axi_arvalid & s_axi_arready;
+    assign count_index   = read_address[5:0];
+    assign s_axi_rresp   = 2'b00;
 
     always @(posedge root_clk) begin
         if (axi_reset) begin
-            s_axi_arready <= 1'b0;
+            read_accept <= 1'b0;
         end else begin
-            s_axi_arready <= ~blocked & ~read_start & ~read_pending & (~s_axi_rvalid | s_axi_rready);
+            read_accept <= ~blocked & ~read_start & ~read_pending & (~s_axi_rvalid | s_axi_rready);
         end
     end
 

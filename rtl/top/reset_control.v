@@ -10,6 +10,7 @@ module reset_control (
     input  wire axi_rst_n,
     input  wire test_mode,
     output reg  core_reset,
+    output reg  core_reset_first,
     output wire core_reset_any,
     output reg  tile_reset,
     output reg  axi_reset
@@ -17,7 +18,6 @@ module reset_control (
 
     wire core_reset_n_sync;
     wire axi_reset_n_sync;
-    reg  core_reset_first;
     reg  axi_reset_first;
 
     // ------------------------------------------------------------------------
@@ -37,8 +37,9 @@ module reset_control (
         tile_reset       <= core_reset;
     end
 
-    // The AXI block also takes the first register, so that its ready outputs
-    // trail the core reset by one core cycle at most.
+    // The AXI block and the status ready also take the first register, so
+    // that no port accepts a transfer from the edge at which the domain's
+    // reset rises.
     assign core_reset_any = core_reset_first | core_reset;
 
     // ------------------------------------------------------------------------

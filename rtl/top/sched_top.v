@@ -53,6 +53,7 @@ module sched_top #(
     // ------------------------------------------------------------------------
 
     wire                   core_reset;
+    wire                   core_reset_first;
     wire                   core_reset_any;
     wire                   tile_reset;
     wire                   axi_reset;
@@ -117,15 +118,16 @@ module sched_top #(
     // ------------------------------------------------------------------------
 
     reset_control u_reset_control (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .axi_clk        (axi_clk),
-        .axi_rst_n      (axi_rst_n),
-        .test_mode      (test_mode),
-        .core_reset     (core_reset),
-        .core_reset_any (core_reset_any),
-        .tile_reset     (tile_reset),
-        .axi_reset      (axi_reset)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .axi_clk          (axi_clk),
+        .axi_rst_n        (axi_rst_n),
+        .test_mode        (test_mode),
+        .core_reset       (core_reset),
+        .core_reset_first (core_reset_first),
+        .core_reset_any   (core_reset_any),
+        .tile_reset       (tile_reset),
+        .axi_reset        (axi_reset)
     );
 
     // ------------------------------------------------------------------------
@@ -135,6 +137,7 @@ module sched_top #(
     status_ingress u_status_ingress (
         .clk          (clk),
         .reset        (core_reset),
+        .reset_any    (core_reset_any),
         .scan_en      (scan_en),
         .slot_start   (slot_start),
         .status_valid (status_valid),
@@ -306,35 +309,36 @@ module sched_top #(
     axi_regs #(
         .CLASSES (CLASSES)
     ) u_axi_regs (
-        .axi_clk        (axi_clk),
-        .axi_reset      (axi_reset),
-        .core_reset_any (core_reset_any),
-        .scan_en        (scan_en),
-        .s_axi_awvalid  (s_axi_awvalid),
-        .s_axi_awready  (s_axi_awready),
-        .s_axi_awaddr   (s_axi_awaddr),
-        .s_axi_wvalid   (s_axi_wvalid),
-        .s_axi_wready   (s_axi_wready),
-        .s_axi_wdata    (s_axi_wdata),
-        .s_axi_wstrb    (s_axi_wstrb),
-        .s_axi_bvalid   (s_axi_bvalid),
-        .s_axi_bready   (s_axi_bready),
-        .s_axi_bresp    (s_axi_bresp),
-        .s_axi_arvalid  (s_axi_arvalid),
-        .s_axi_arready  (s_axi_arready),
-        .s_axi_araddr   (s_axi_araddr),
-        .s_axi_rvalid   (s_axi_rvalid),
-        .s_axi_rready   (s_axi_rready),
-        .s_axi_rdata    (s_axi_rdata),
-        .s_axi_rresp    (s_axi_rresp),
-        .age_limit      (age_limit),
-        .clear_command  (clear_command),
-        .bist_command   (bist_command),
-        .count_index    (count_index),
-        .count_value    (count_value),
-        .bist_busy      (bist_busy),
-        .bist_done      (bist_done),
-        .bist_fail      (bist_fail)
+        .axi_clk          (axi_clk),
+        .axi_reset        (axi_reset),
+        .core_reset_any   (core_reset_any),
+        .core_reset_first (core_reset_first),
+        .scan_en          (scan_en),
+        .s_axi_awvalid    (s_axi_awvalid),
+        .s_axi_awready    (s_axi_awready),
+        .s_axi_awaddr     (s_axi_awaddr),
+        .s_axi_wvalid     (s_axi_wvalid),
+        .s_axi_wready     (s_axi_wready),
+        .s_axi_wdata      (s_axi_wdata),
+        .s_axi_wstrb      (s_axi_wstrb),
+        .s_axi_bvalid     (s_axi_bvalid),
+        .s_axi_bready     (s_axi_bready),
+        .s_axi_bresp      (s_axi_bresp),
+        .s_axi_arvalid    (s_axi_arvalid),
+        .s_axi_arready    (s_axi_arready),
+        .s_axi_araddr     (s_axi_araddr),
+        .s_axi_rvalid     (s_axi_rvalid),
+        .s_axi_rready     (s_axi_rready),
+        .s_axi_rdata      (s_axi_rdata),
+        .s_axi_rresp      (s_axi_rresp),
+        .age_limit        (age_limit),
+        .clear_command    (clear_command),
+        .bist_command     (bist_command),
+        .count_index      (count_index),
+        .count_value      (count_value),
+        .bist_busy        (bist_busy),
+        .bist_done        (bist_done),
+        .bist_fail        (bist_fail)
     );
 
     // ------------------------------------------------------------------------
@@ -344,7 +348,12 @@ module sched_top #(
     // The top's own chains, bits 160 to 179, are stitched in the layout
     assign scan_out[179:160] = 20'd0;
 
-    sched_tile u_tile_0 (
+    // Each tile takes the top's CLASSES. The hardened tile is built with the
+    // same value, since make passes CLASSES to both levels.
+
+    sched_tile #(
+        .CLASSES (CLASSES)
+    ) u_tile_0 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd0),
@@ -369,7 +378,9 @@ module sched_top #(
         .scan_out          (scan_out[20*0 +: 20])
     );
 
-    sched_tile u_tile_1 (
+    sched_tile #(
+        .CLASSES (CLASSES)
+    ) u_tile_1 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd1),
@@ -394,7 +405,9 @@ module sched_top #(
         .scan_out          (scan_out[20*1 +: 20])
     );
 
-    sched_tile u_tile_2 (
+    sched_tile #(
+        .CLASSES (CLASSES)
+    ) u_tile_2 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd2),
@@ -419,7 +432,9 @@ module sched_top #(
         .scan_out          (scan_out[20*2 +: 20])
     );
 
-    sched_tile u_tile_3 (
+    sched_tile #(
+        .CLASSES (CLASSES)
+    ) u_tile_3 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd3),
@@ -444,7 +459,9 @@ module sched_top #(
         .scan_out          (scan_out[20*3 +: 20])
     );
 
-    sched_tile u_tile_4 (
+    sched_tile #(
+        .CLASSES (CLASSES)
+    ) u_tile_4 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd4),
@@ -469,7 +486,9 @@ module sched_top #(
         .scan_out          (scan_out[20*4 +: 20])
     );
 
-    sched_tile u_tile_5 (
+    sched_tile #(
+        .CLASSES (CLASSES)
+    ) u_tile_5 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd5),
@@ -494,7 +513,9 @@ module sched_top #(
         .scan_out          (scan_out[20*5 +: 20])
     );
 
-    sched_tile u_tile_6 (
+    sched_tile #(
+        .CLASSES (CLASSES)
+    ) u_tile_6 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd6),
@@ -519,7 +540,9 @@ module sched_top #(
         .scan_out          (scan_out[20*6 +: 20])
     );
 
-    sched_tile u_tile_7 (
+    sched_tile #(
+        .CLASSES (CLASSES)
+    ) u_tile_7 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd7),

@@ -6,6 +6,7 @@
 module status_ingress (
     input  wire         clk,
     input  wire         reset,
+    input  wire         reset_any,
     input  wire         scan_en,
     input  wire         slot_start,
 
@@ -30,9 +31,11 @@ module status_ingress (
     // Ready and valid bits
     // ------------------------------------------------------------------------
 
-    // Ready from the first slot start after reset
+    // Ready from the first slot start after reset. It falls one edge after
+    // the first reset register rises, so that it is low from the first
+    // cycle in which the domain's reset is asserted.
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset_any) begin
             status_ready <= 1'b0;
         end else if (slot_start) begin
             status_ready <= 1'b1;
