@@ -64,6 +64,22 @@ if {[llength $clock_gates] > 0} {
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
+
+# Black boxes lose their parameter values in the netlist, which the router,
+# the equivalence check and sign-off read as plain structure. Each box is a
+# level hardened with the same parameters as this one.
+if {[llength $::env(SYNTH_BLACKBOXES)] > 0} {
+    set netlist_file [open $out_dir/$top.v r]
+    set netlist [read $netlist_file]
+    close $netlist_file
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        regsub -all -line "^(\\s*$module) #\\(.*\\) (\\S+ \\()$" $netlist {\1 \2} netlist
+    }
+    set netlist_file [open $out_dir/$top.v w]
+    puts -nonewline $netlist_file $netlist
+    close $netlist_file
+}
+
 report_results          > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate         > $out_dir/estimate.txt
