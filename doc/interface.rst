@@ -216,20 +216,25 @@ Reset          Minimum length          What a reset of this domain alone does
                                        reset value of the age limit.
 =============  ======================  ===========================================
 
+When ``rst_n`` falls, the core domain's reset is asserted at the second
+``clk`` edge after it. ``status_ready`` is low from the cycle that follows
+that edge. ``awready``, ``wready`` and ``arready`` fall after the first
+``clk`` edge after ``rst_n`` falls, so no address handshake is taken at the
+second edge or later until the reset ends. A transfer taken at the first
+edge, where that edge is an ``axi_clk`` edge, is answered normally, and a
+transfer that the master holds pending through the reset is taken after it.
+A grant can still appear at the first and second ``clk`` edges after
+``rst_n`` falls, and the link layer may use or ignore it.
+
 Counting the cycle that follows the first ``clk`` edge at which ``rst_n``
 is seen high as cycle 1, ``status_ready`` is low in cycles 1 to 6 and first
 high in cycle 7, which is phase t0 of slot 0. The
 first grants can appear 9 cycles after the first update is accepted.
 
-``awready`` and ``arready`` are driven from the AXI domain, which samples the
-core domain's first reset register. They fall at most one ``clk`` cycle after
-the core domain enters reset, and a command taken in that cycle is ignored by
-the core domain. An AXI reset alone leaves the grant counters and
-``BIST_STATUS`` as they are, since they belong to the core domain, and a
-running test goes on.
-
-A grant can still appear at the first and second ``clk`` edges after
-``rst_n`` falls, and the link layer may use or ignore it.
+A write whose handshake is done before ``axi_rst_n`` falls is carried out,
+and its response is lost. A write that the slave has not yet taken has no
+effect. An AXI reset alone leaves the grant counters and ``BIST_STATUS`` as
+they are, since they belong to the core domain, and a running test goes on.
 
 8 AXI4-Lite slave
 =================
