@@ -198,8 +198,9 @@ Reset          Minimum length          Reset of this domain alone
                                        counters and the grant outputs, cuts any packet
                                        in progress, stops BIST and starts the sweep's
                                        clearing pass. ``status_ready`` falls, and the
-                                       AXI slave holds ``awready`` and ``arready`` low.
-                                       The AXI registers keep their values.
+                                       AXI slave holds ``awready``, ``wready`` and
+                                       ``arready`` low. The AXI registers keep their
+                                       values.
 ``axi_rst_n``  8 ``axi_clk`` cycles    returns the AXI slave and its registers to their
                                        reset values and drops any transfer in progress.
                                        Matching goes on with the reset value of the age

@@ -218,10 +218,13 @@ Reset          Minimum length          What a reset of this domain alone does
 
 When ``rst_n`` falls, the core domain's reset is asserted at the second
 ``clk`` edge after it. ``status_ready`` is low from the cycle that follows
-that edge. ``awready``, ``wready`` and ``arready`` fall after the first
-``clk`` edge after ``rst_n`` falls, so no address handshake is taken at the
-second edge or later until the reset ends. A transfer taken at the first
-edge, where that edge is an ``axi_clk`` edge, is answered normally, and a
+that edge. ``awready``, ``wready`` and ``arready`` fall at the first
+``axi_clk`` edge at or after the first ``clk`` edge after ``rst_n`` falls,
+so no address handshake is taken after the second ``clk`` edge until the
+reset ends. Where the first ``clk`` edge is not an ``axi_clk`` edge, a
+handshake can still be taken at the second, the edge at which the core
+domain's reset rises. A command to the core domain taken there
+(``CONTROL``, ``BIST_CONTROL``) has no effect, and its response is OKAY. A
 transfer that the master holds pending through the reset is taken after it.
 A grant can still appear at the first and second ``clk`` edges after
 ``rst_n`` falls, and the link layer may use or ignore it.

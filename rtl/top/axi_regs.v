@@ -9,7 +9,7 @@ module axi_regs #(
     input  wire               axi_clk,
     input  wire               axi_reset,
     input  wire               core_reset_any,
-    input  wire               core_reset_first,
+    input  wire               ready_block,
     input  wire               scan_en,
 
     input  wire               s_axi_awvalid,
@@ -65,12 +65,8 @@ module axi_regs #(
     reg  [9:0] read_address;
 
     // No new transfer while either domain is in reset. The ready registers
-    // take this on axi_clk edges, so the ready outputs are also gated with
-    // the core domain's first reset register, which rises one clk edge
-    // before the domain's reset. No address handshake is then taken at or
-    // after the edge at which that reset rises, in either phase of axi_clk.
-    // The gate's path from a clk edge in mid axi_clk cycle to the ports has
-    // one clk cycle, so the register drives the gates alone.
+    // take this one axi_clk edge late, so the ready outputs are also gated
+    // by ready_block, which follows the core domain's reset synchronizer.
     assign blocked = axi_reset | core_reset_any;
 
     // ------------------------------------------------------------------------
@@ -117,7 +113,7 @@ module axi_regs #(
     // both valid signals high at an edge at which the ready outputs are high.
     // A write that the master drops before it, as in an AXI reset, has no
     // effect.
-    assign write_ready   = write_accept & ~core_reset_first;
+    assign write_ready   = write_accept & ~ready_block;
     assign write_start   = write_ready & s_axi_awvalid & s_axi_wvalid;
     assign s_axi_awready = write_ready;
     assign s_axi_wready  = write_ready;
@@ -162,7 +158,7 @@ module axi_regs #(
     wire       read_start;
     reg [31:0] read_value;
 
-    assign s_axi_arready = read_accept & ~core_reset_first;
+    assign s_axi_arready = read_accept & ~ready_block;
     assign read_start    = s_axi_arvalid & s_axi_arready;
     assign count_index   = read_address[5:0];
     assign s_axi_rresp   = 2'b00;

@@ -53,7 +53,7 @@ module sched_top #(
     // ------------------------------------------------------------------------
 
     wire                   core_reset;
-    wire                   core_reset_first;
+    wire                   ready_block;
     wire                   core_reset_any;
     wire                   tile_reset;
     wire                   axi_reset;
@@ -124,8 +124,8 @@ module sched_top #(
         .axi_rst_n        (axi_rst_n),
         .test_mode        (test_mode),
         .core_reset       (core_reset),
-        .core_reset_first (core_reset_first),
         .core_reset_any   (core_reset_any),
+        .ready_block      (ready_block),
         .tile_reset       (tile_reset),
         .axi_reset        (axi_reset)
     );
@@ -312,7 +312,7 @@ module sched_top #(
         .axi_clk          (axi_clk),
         .axi_reset        (axi_reset),
         .core_reset_any   (core_reset_any),
-        .core_reset_first (core_reset_first),
+        .ready_block      (ready_block),
         .scan_en          (scan_en),
         .s_axi_awvalid    (s_axi_awvalid),
         .s_axi_awready    (s_axi_awready),
