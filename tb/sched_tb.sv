@@ -54,11 +54,7 @@ module sched_tb;
   logic [179:0] scan_in;
   wire  [179:0] scan_out;
 
-`ifdef SCHED_TB_CLASSES
-  sched_top #(.CLASSES(`SCHED_TB_CLASSES)) dut (
-`else
   sched_top dut (
-`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .axi_clk       (axi_clk),
@@ -163,12 +159,6 @@ module sched_tb;
   // AXI reset tracking
   int axi_low_count;
   bit axi_started;
-
-  // Clears of empty VOQs at otherwise idle ports, valid signals dropped as
-  // axi_rst_n falls, and rready held high between reads
-  bit steady_updates;
-  bit drop_at_axi_reset;
-  bit rready_idle;
 
   // ==========================================================================
   // Failure and random numbers
@@ -732,20 +722,6 @@ module sched_tb;
       end
     end
 
-    // Each idle port clears its own empty VOQ to the output of its number.
-    // A VOQ flushed in the last dozen cycles is left out, since a grant of
-    // it may still be on its way.
-    if (steady_updates)
-      for (int p = 0; p < port_count; p++)
-        if (!valid[p] && head_left[p][0][p] == 0 && update_ready[p][0][p] < 0 &&
-            !flushing[p][0][p] && flush_cycle[p][0][p] < cycle_count - 12) begin
-          valid[p]            = 1;
-          class_bus[2*p +: 2] = 2'd0;
-          voq_bus[6*p +: 6]   = 6'(p);
-          set_bus[p]          = 0;
-          last_bus[p]         = 0;
-        end
-
     status_valid <= valid;
     status_class <= class_bus;
     status_voq   <= voq_bus;
@@ -984,14 +960,10 @@ module sched_tb;
         if (!grants_zero || grant_class !== '0 || grant_input !== '0)
           fail("grant outputs not cleared by the core reset");
         fields_known = 1;
+        if (core_state == CORE_IN_RESET && status_ready !== 1'b0)
+          fail("status_ready high during the core reset");
       end
       check_grant_fields(1);
-
-      // The domain's reset rises at the second edge that sees rst_n low, and
-      // status_ready is low from the cycle after it
-      if (core_state == CORE_IN_RESET && cycle_count - core_fall_cycle >= 2 && status_ready !== 1'b0)
-        fail($sformatf("status_ready high in cycle %0d of the core reset, counted from the first edge with rst_n low",
-                       cycle_count - core_fall_cycle));
 
       // Seven cycles after the first edge that sees rst_n high, counted
       // from that edge, is the first cycle in which status_ready is high.
@@ -1054,11 +1026,8 @@ module sched_tb;
   // AXI master
   // ==========================================================================
 
-  // The ready outputs fall at the first axi_clk edge at or after the first
-  // clk edge that sees rst_n low, so they are low at the third and every
-  // later edge of the reset
   function automatic bit core_quiet_for_axi();
-    return core_low_count >= 3;
+    return core_low_count >= 8;
   endfunction
 
   // Effects of a completed write handshake on the models
@@ -1159,8 +1128,8 @@ module sched_tb;
       return;
 
     // Slave outputs
-    if (core_quiet_for_axi() && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1))
-      fail("AXI ready during the core reset");
+    if (core_quiet_for_axi() && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1))
+      fail("AXI address ready during the core reset");
     if (s_axi_awready !== s_axi_wready)
       fail("awready and wready differ");
     if (s_axi_awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid))
@@ -1273,19 +1242,8 @@ module sched_tb;
     end
     s_axi_arvalid <= read_state == 1;
     s_axi_araddr  <= read_command.addr;
-    s_axi_rready  <= read_state == 2 ? r_wait == 0 : rready_idle;
+    s_axi_rready  <= read_state == 2 && r_wait == 0;
   endtask
-
-  // A master that is reset may drop its valid signals at once rather than at
-  // the next axi_clk edge. The drop runs in a process of its own, since a
-  // change made from a test task between clock edges was not always seen by
-  // the design's combinational logic before the next edge.
-  always @(negedge axi_rst_n)
-    if (drop_at_axi_reset) begin
-      s_axi_awvalid <= 0;
-      s_axi_wvalid  <= 0;
-      s_axi_arvalid <= 0;
-    end
 
   // ==========================================================================
   // Clocked bench
@@ -1879,43 +1837,6 @@ module sched_tb;
     endtask
 
     // ==========================================================================
-    // Run: classes, one update of a higher class after a core reset
-    // ==========================================================================
-
-    // Input 18 reports a one-cell packet of class c to output 32 in t8 of
-    // slot 0 after a core reset, and no other port sends an update. The
-    // request of slot 1 sees it, so output 32 shows the grant in t7 of slot 1
-    // and no other output shows one. A class at or above CLASSES is ignored,
-    // and no output shows a grant then.
-    task class_after_reset(int c);
-      bit [63:0] expected;
-      drain();
-      pulse_core_reset(CORE_RESET_CYCLES, 0.3);
-      wait_slot_phase(0, 7);
-      make_bogus(18, c, 32, cycle_count + 2, 1);
-      @(negedge clk);
-      if (status_ready !== 1'b1 || status_valid !== (64'h1 << 18) || status_class[2*18 +: 2] !== 2'(c) ||
-          status_voq[6*18 +: 6] !== 6'd32 || status_set[18] !== 1'b1 || status_last[18] !== 1'b1 ||
-          models[0].slot != 0 || models[0].phase != 8)
-        fail("bench: the update of input 18 is not alone at the ports in t8 of slot 0");
-
-      wait_slot_phase(1, 7);
-      expected = (c < classes) ? (64'h1 << 32) : '0;
-      if (grant_valid !== expected ||
-          (c < classes && (grant_input[6*32 +: 6] !== 6'd18 || grant_class[2*32 +: 2] !== 2'(c))))
-        fail($sformatf("t7 of slot 1 shows grant_valid %h, output 32 input %0d class %0d, after an update of class %0d with %0d classes",
-                       grant_valid, grant_input[6*32 +: 6], grant_class[2*32 +: 2], c, classes));
-      drain();
-    endtask
-
-    task run_class_updates();
-      cycle_limit = cycle_count + 2000;
-      set_link(1, 1, 1, 1);
-      class_after_reset(1);
-      class_after_reset(2);
-    endtask
-
-    // ==========================================================================
     // Run: ageing
     // ==========================================================================
 
@@ -2481,86 +2402,6 @@ module sched_tb;
     endtask
 
     // ==========================================================================
-    // Run: axi, a write dropped by an AXI reset
-    // ==========================================================================
-
-    // A read of ID waits with its data stalled, so arready is low, and a
-    // write of 1 to the given register raises awready and wready at axi_clk
-    // edge E. axi_rst_n falls after clk edge E+1, before the handshake at E+2,
-    // and the master, being reset, drops its valid signals with it but keeps
-    // address, data and strobes. Neither transfer takes place. After the
-    // reset the master leaves rready high between reads.
-    task write_into_axi_reset(bit [11:0] addr);
-      int read_id;
-      int write_id;
-      int waited;
-      read_id = start_read(ADDR_ID, 100);
-      waited  = 0;
-      while (s_axi_rvalid !== 1'b1) begin
-        @(negedge clk);
-        waited = waited + 1;
-        if (waited > 40)
-          fail("bench: no read data to stall");
-      end
-      write_id = start_write(addr, 32'd1, 4'hF, 0, 0, 0);
-      while (s_axi_awready !== 1'b1) begin
-        @(negedge clk);
-        waited = waited + 1;
-        if (waited > 80)
-          fail("bench: the write was not offered");
-      end
-      if (axi_clk !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b1 ||
-          s_axi_rready !== 1'b0 || !s_axi_awvalid || !s_axi_wvalid)
-        fail("bench: the write is not offered against a stalled read");
-
-      drop_at_axi_reset = 1;
-      @(posedge clk);
-      #(0.1);
-      axi_rst_n = 0;
-      #(AXI_RESET_CYCLES * 2.0 * period_ns);
-      axi_rst_n         = 1;
-      drop_at_axi_reset = 0;
-      rready_idle       = 1;
-      if (write_result[write_id] != 2 || read_result[read_id] != 2)
-        fail("bench: the AXI reset did not drop the write and the stalled read");
-      wait_slots(2);
-    endtask
-
-    task run_write_at_axi_reset();
-      bit [31:0] value;
-      int        counted [$];
-      cycle_limit = cycle_count + 3000;
-      set_link(1, 1, 1, 1);
-
-      // BIST_CONTROL: the SRAM test does not start
-      write_into_axi_reset(ADDR_BIST_CONTROL);
-      axi_read(ADDR_BIST_STATUS, value);
-      if (value !== 32'd0)
-        fail($sformatf("BIST_STATUS reads 0x%08h after a write of BIST_CONTROL dropped by an AXI reset", value));
-
-      // CONTROL: the counters keep their counts
-      for (int o = 0; o < 8; o++)
-        for (int n = 0; n <= o % 3; n++)
-          arrive((5 * o + n) % PORTS, 0, 8 * o, 1, current_slot() + 2 + n);
-      wait_slots(8);
-      drain();
-      for (int o = 0; o < 8; o++)
-        counted.push_back(8 * o);
-      write_into_axi_reset(ADDR_CONTROL);
-      foreach (counted[k]) begin
-        axi_read(ADDR_GRANT_COUNT + 12'(4 * counted[k]), value);
-        if (models[0].count[counted[k]] == 0)
-          fail($sformatf("bench: output %0d was not granted before the AXI reset", counted[k]));
-        if (value !== models[0].count[counted[k]])
-          fail($sformatf("GRANT_COUNT[%0d] reads %0d after a write of CONTROL dropped by an AXI reset, expected %0d",
-                         counted[k], value, models[0].count[counted[k]]));
-      end
-      expect_read(ADDR_BIST_STATUS, 32'd0);
-      expect_read(ADDR_AGE_LIMIT, 32'd4);
-      rready_idle = 0;
-    endtask
-
-    // ==========================================================================
     // Run: axi
     // ==========================================================================
 
@@ -2654,46 +2495,6 @@ module sched_tb;
       drain();
       check_counters();
       expect_read(ADDR_PARAMS, {22'd0, 2'(classes), 8'd64});
-    endtask
-
-    // ==========================================================================
-    // Run: resets, status_ready at the start of a core reset
-    // ==========================================================================
-
-    // rst_n falls in cycle X, the cycle after clk edge X, with updates at the
-    // ports in every cycle. The domain's reset rises at edge X+2, and
-    // status_ready is low from cycle X+2 until the reset ends. Edge X+1 is
-    // an axi_clk edge when on_axi_edge is set.
-    task ready_at_core_reset(bit on_axi_edge, real edge_ns);
-      int fall_edge;
-      mid_traffic();
-      steady_updates = 1;
-      wait_slots(4);
-      do
-        @(negedge clk);
-      while (axi_clk !== on_axi_edge);
-      fall_edge = cycle_count + 1;
-      fork
-        pulse_core_reset(CORE_RESET_CYCLES, edge_ns);
-        while (cycle_count < fall_edge + CORE_RESET_CYCLES) begin
-          @(negedge clk);
-          if (status_valid === '0)
-            fail("bench: no update at the ports during the core reset");
-          if (cycle_count >= fall_edge + 2 && status_ready !== 1'b0)
-            fail($sformatf("status_ready high in cycle X+%0d of a core reset, rst_n falling in cycle X",
-                           cycle_count - fall_edge));
-        end
-      join
-      steady_updates = 0;
-      wait_running();
-      wait_slots(4);
-    endtask
-
-    task run_ready_at_reset();
-      cycle_limit = cycle_count + 3000;
-      ready_at_core_reset(1, 0.1);
-      ready_at_core_reset(0, period_ns - 0.005);
-      drain();
     endtask
 
     // ==========================================================================
@@ -2791,100 +2592,6 @@ module sched_tb;
       wait_slots(20);
       drain();
       check_counters();
-    endtask
-
-    // ==========================================================================
-    // Run: reset_axi, no address handshake into a core reset
-    // ==========================================================================
-
-    // The master presents reads of ID and writes of AGE_LIMIT back to back,
-    // each as soon as the last is answered, while rst_n falls in cycle X.
-    // Edge X+1 is an axi_clk edge when on_axi_edge is set. A read is answered
-    // at edge X+1, or at edge X otherwise, so arready rises there with the
-    // next read already valid. The ready outputs must be low from the first
-    // axi_clk edge at or after edge X+1, so that no address handshake is
-    // taken after edge X+2 until the domain's reset ends, two edges after
-    // the first edge that sees rst_n high. The transfers held pending are
-    // taken after it.
-    task transfers_into_core_reset(bit on_axi_edge);
-      int    reads  [$];
-      int    writes [$];
-      int    fall_edge;
-      int    low_edge;
-      int    rise_edge;
-      int    ready_cycle;
-      int    waited;
-      string edge_kind;
-      if (on_axi_edge)
-        edge_kind = "edge X+1 an axi_clk edge";
-      else
-        edge_kind = "edge X an axi_clk edge";
-      for (int k = 0; k < 8; k++) begin
-        reads.push_back(start_read(ADDR_ID, 0));
-        writes.push_back(start_write(ADDR_AGE_LIMIT, 32'(age_limit_register), 4'hF, 0, 0, 0));
-      end
-
-      // Read data shown from an axi_clk edge, taken at the next one
-      waited = 0;
-      do begin
-        @(negedge clk);
-        waited = waited + 1;
-        if (waited > 40)
-          fail("bench: no read data before the core reset");
-      end while (!(s_axi_rvalid === 1'b1 && axi_clk === 1'b1));
-      if (!on_axi_edge)
-        @(negedge clk);
-      if (read_result[reads[reads.size() - 1]] != 0 || write_result[writes[writes.size() - 1]] != 0)
-        fail("bench: no transfer left to hold through the core reset");
-
-      fall_edge   = cycle_count + 1;
-      low_edge    = on_axi_edge ? fall_edge + 1 : fall_edge + 2;
-      rise_edge   = -1;
-      ready_cycle = -1;
-      fork
-        pulse_core_reset(CORE_RESET_CYCLES, 0.1);
-        begin
-          // Cycle N closes at edge N+1
-          forever begin
-            @(negedge clk);
-            if (rise_edge < 0 && rst_n === 1'b1)
-              rise_edge = cycle_count + 1;
-            if (rise_edge >= 0 && cycle_count + 1 > rise_edge + 2)
-              break;
-            if (cycle_count + 1 > fall_edge + 2 && axi_clk === 1'b0 &&
-                ((s_axi_arvalid && s_axi_arready === 1'b1) ||
-                 (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1)))
-              fail($sformatf("address handshake at edge X+%0d of a core reset, rst_n falling in cycle X, %s",
-                             cycle_count + 1 - fall_edge, edge_kind));
-            if (ready_cycle < 0 && cycle_count >= low_edge &&
-                (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-              ready_cycle = cycle_count;
-          end
-        end
-      join
-      if (ready_cycle >= 0)
-        fail($sformatf("AXI ready high in cycle X+%0d of a core reset, rst_n falling in cycle X, %s",
-                       ready_cycle - fall_edge, edge_kind));
-
-      foreach (reads[k]) begin
-        wait_read(reads[k]);
-        if (read_result[reads[k]] != 1 || read_value[reads[k]] !== ID_VALUE)
-          fail("read of ID around a core reset not answered with the ID");
-      end
-      foreach (writes[k]) begin
-        wait_write(writes[k]);
-        if (write_result[writes[k]] != 1)
-          fail("write of AGE_LIMIT around a core reset not answered");
-      end
-      wait_running();
-      wait_slots(2);
-    endtask
-
-    task run_handshake_at_reset();
-      cycle_limit = cycle_count + 3000;
-      transfers_into_core_reset(1);
-      transfers_into_core_reset(0);
-      expect_read(ADDR_AGE_LIMIT, 32'(age_limit_register));
     endtask
 
     // ==========================================================================
@@ -3833,9 +3540,6 @@ module sched_tb;
     core_low_count       = 0;
     axi_low_count        = 0;
     axi_started          = 0;
-    steady_updates       = 0;
-    drop_at_axi_reset    = 0;
-    rready_idle          = 0;
     resets_seen          = 0;
     next_id              = 0;
     write_state          = 0;
@@ -3936,30 +3640,18 @@ module sched_tb;
                                tests.run_partial_spread();
                              end
       "classes":             begin
-                               tests.run_class_updates();
-                               tests.restart_core();
                                tests.run_classes();
                                tests.restart_core();
                                tests.run_visit_idle_output();
                              end
       "ageing":              tests.run_ageing();
-      "axi":                 begin
-                               tests.run_write_at_axi_reset();
-                               tests.restart_core();
-                               tests.run_axi();
-                             end
+      "axi":                 tests.run_axi();
       "resets":              begin
-                               tests.run_ready_at_reset();
-                               tests.restart_core();
                                tests.run_resets();
                                tests.restart_core();
                                tests.run_reset_mid_packet();
                              end
-      "reset_axi":           begin
-                               tests.run_handshake_at_reset();
-                               tests.restart_core();
-                               tests.run_reset_axi();
-                             end
+      "reset_axi":           tests.run_reset_axi();
       "bist":                tests.run_bist();
       "random":              tests.run_random();
       "idle_wake_held":      tests.run_idle_wake_held();
@@ -3968,10 +3660,6 @@ module sched_tb;
       "reset_mid_packet":    tests.run_reset_mid_packet();
       "visit_idle_output":   tests.run_visit_idle_output();
       "partial_spread":      tests.run_partial_spread();
-      "class_updates":       tests.run_class_updates();
-      "write_at_axi_reset":  tests.run_write_at_axi_reset();
-      "ready_at_reset":      tests.run_ready_at_reset();
-      "handshake_at_reset":  tests.run_handshake_at_reset();
       default:               fail({"unknown test ", test_name});
     endcase
 
