@@ -27,6 +27,12 @@ check_netlist_sim = timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) -no
     $(foreach parameter,$(3),-G $(parameter)) \
     --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(4) 2>&1
 
+# A bench run on the RTL with macros defined (NAME=VALUE) and plusargs
+#   $(1) file list, $(2) bench top, $(3) macros, $(4) plusargs, $(5) log
+check_bench_sim = timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) \
+    $(foreach macro,$(3),-D $(macro)) $(4) \
+    --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(5) 2>&1
+
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
