@@ -156,7 +156,7 @@ check-reset-bad: $(CELL_MODELS)
 	@grep -q '^RESET XCHECK FAIL: 1 of' $(CHECKS_DIR)/reset_bad_bvalid/reset.log \
 	    && grep -q '^  s_axi_bvalid: unknown .* FAIL' $(CHECKS_DIR)/reset_bad_bvalid/reset.log \
 	    && grep -q '^RESET XCHECK FAIL' $(CHECKS_DIR)/reset_bad_brief/reset.log \
-	    && grep -q '^  status_ready: unknown .* FAIL' $(CHECKS_DIR)/reset_bad_brief/reset.log \
+	    && grep -q '^  grant_valid: unknown .* FAIL' $(CHECKS_DIR)/reset_bad_brief/reset.log \
 	    && echo "check-reset-bad: the check fails on both bad cases, as it must"
 
 # ----------------------------------------------------------------------------
@@ -272,3 +272,47 @@ visit-clear-reference:
 	  git show $(VISIT_COMMIT):rtl/tile/aged_mask.v | sed -e '1,4d' -e 's/^module aged_mask #(/module aged_mask_reference #(/'; \
 	} > $(VISIT_REFERENCE)
 	grep -q '^module aged_mask_reference #($$' $(VISIT_REFERENCE)
+
+# ----------------------------------------------------------------------------
+# Directed tests at the top's ports
+# ----------------------------------------------------------------------------
+
+# The directed bench runs each test on the RTL at one class and at three.
+# The main bench runs the top at its default of one class, since sign-off
+# gives a bench no parameter override.
+DIRECTED_BENCH   := tb/sched_directed_tb.sv
+DIRECTED_TESTS   := class_after_reset handshake_at_reset ready_at_reset write_at_axi_reset
+DIRECTED_CLASSES := 1 3
+DIRECTED_BAD     := tests/cases/directed_tile_classes.patch
+
+#   $(1) run folder, $(2) RTL files, $(3) classes, $(4) test
+define directed_run
+mkdir -p $(1) && printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(2) $(DIRECTED_BENCH) > $(1)/files.f && \
+$(call check_bench_sim,$(1)/files.f,sched_directed_tb,SCHED_TB_CLASSES=$(3),+test=$(4),$(1)/$(4).log); \
+status=$$?; line=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$(4).log | tail -1); \
+echo "classes $(3) $(4): $${line:-no verdict, exit $$status}"; \
+[ $$status -eq 0 ] && [ "$$(tail -1 $(1)/$(4).log)" = "BENCH PASS" ]
+endef
+
+.PHONY: check-directed check-directed-bad
+checks: check-directed check-directed-bad
+
+check-directed: $(CELL_MODELS)
+	@rm -rf $(CHECKS_DIR)/directed
+	@status=0; \
+	$(foreach classes,$(DIRECTED_CLASSES),$(foreach test,$(DIRECTED_TESTS),\
+	    { $(call directed_run,$(CHECKS_DIR)/directed/classes$(classes),$(TOP_RTL),$(classes),$(test)); } || status=1;)) \
+	exit $$status
+
+# The tiles without the top's CLASSES, as before its mend: at three classes
+# the test of a class 1 update must fail, and at one class it must pass
+check-directed-bad: $(CELL_MODELS)
+	rm -rf $(CHECKS_DIR)/directed_patched
+	mkdir -p $(CHECKS_DIR)/directed_patched
+	cp -r rtl $(CHECKS_DIR)/directed_patched/rtl
+	patch -d $(CHECKS_DIR)/directed_patched -p1 --fuzz=0 --no-backup-if-mismatch < $(DIRECTED_BAD)
+	-@$(call directed_run,$(CHECKS_DIR)/directed_bad/classes3,$(addprefix $(CHECKS_DIR)/directed_patched/,$(TOP_RTL)),3,class_after_reset)
+	-@$(call directed_run,$(CHECKS_DIR)/directed_bad/classes1,$(addprefix $(CHECKS_DIR)/directed_patched/,$(TOP_RTL)),1,class_after_reset)
+	@grep -q '^BENCH FAIL' $(CHECKS_DIR)/directed_bad/classes3/class_after_reset.log \
+	    && test "$$(tail -1 $(CHECKS_DIR)/directed_bad/classes1/class_after_reset.log)" = "BENCH PASS" \
+	    && echo "check-directed-bad: the class test fails on the tiles without CLASSES, as it must"
