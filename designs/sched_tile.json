@@ -39,6 +39,7 @@
       "tb/sched_tb.sv"
     ],
     "instance": "dut.u_tile_0",
+    "defines": ["SCHED_TILE_DEFAULTS"],
     "inc": [],
     "data": [],
     "seconds": 40,

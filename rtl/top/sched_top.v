@@ -349,11 +349,17 @@ module sched_top #(
     assign scan_out[179:160] = 20'd0;
 
     // Each tile takes the top's CLASSES. The hardened tile is built with the
-    // same value, since make passes CLASSES to both levels.
+    // same value, since make passes CLASSES to both levels. The tile's own
+    // sign-off runs this level as the harness of a tile at its defaults, as
+    // a hardened block stands there, and defines SCHED_TILE_DEFAULTS, so
+    // that the instances pass no parameter. At one class both are the same.
+`ifdef SCHED_TILE_DEFAULTS
+`define SCHED_TILE_PARAMETERS
+`else
+`define SCHED_TILE_PARAMETERS #(.CLASSES (CLASSES))
+`endif
 
-    sched_tile #(
-        .CLASSES (CLASSES)
-    ) u_tile_0 (
+    sched_tile `SCHED_TILE_PARAMETERS u_tile_0 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd0),
@@ -378,9 +384,7 @@ module sched_top #(
         .scan_out          (scan_out[20*0 +: 20])
     );
 
-    sched_tile #(
-        .CLASSES (CLASSES)
-    ) u_tile_1 (
+    sched_tile `SCHED_TILE_PARAMETERS u_tile_1 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd1),
@@ -405,9 +409,7 @@ module sched_top #(
         .scan_out          (scan_out[20*1 +: 20])
     );
 
-    sched_tile #(
-        .CLASSES (CLASSES)
-    ) u_tile_2 (
+    sched_tile `SCHED_TILE_PARAMETERS u_tile_2 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd2),
@@ -432,9 +434,7 @@ module sched_top #(
         .scan_out          (scan_out[20*2 +: 20])
     );
 
-    sched_tile #(
-        .CLASSES (CLASSES)
-    ) u_tile_3 (
+    sched_tile `SCHED_TILE_PARAMETERS u_tile_3 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd3),
@@ -459,9 +459,7 @@ module sched_top #(
         .scan_out          (scan_out[20*3 +: 20])
     );
 
-    sched_tile #(
-        .CLASSES (CLASSES)
-    ) u_tile_4 (
+    sched_tile `SCHED_TILE_PARAMETERS u_tile_4 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd4),
@@ -486,9 +484,7 @@ module sched_top #(
         .scan_out          (scan_out[20*4 +: 20])
     );
 
-    sched_tile #(
-        .CLASSES (CLASSES)
-    ) u_tile_5 (
+    sched_tile `SCHED_TILE_PARAMETERS u_tile_5 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd5),
@@ -513,9 +509,7 @@ module sched_top #(
         .scan_out          (scan_out[20*5 +: 20])
     );
 
-    sched_tile #(
-        .CLASSES (CLASSES)
-    ) u_tile_6 (
+    sched_tile `SCHED_TILE_PARAMETERS u_tile_6 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd6),
@@ -540,9 +534,7 @@ module sched_top #(
         .scan_out          (scan_out[20*6 +: 20])
     );
 
-    sched_tile #(
-        .CLASSES (CLASSES)
-    ) u_tile_7 (
+    sched_tile `SCHED_TILE_PARAMETERS u_tile_7 (
         .clk               (clk),
         .reset             (tile_reset),
         .tile_id           (3'd7),
@@ -566,5 +558,7 @@ module sched_top #(
         .scan_in           (scan_in[20*7 +: 20]),
         .scan_out          (scan_out[20*7 +: 20])
     );
+
+`undef SCHED_TILE_PARAMETERS
 
 endmodule
