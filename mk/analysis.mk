@@ -163,13 +163,16 @@ done
 endef
 
 # Tile level: the top's RTL with the eight tiles as the routed netlist, each
-# tile with its own activity. The top's own cells are not counted.
-POWER_TILE_SIM := $(ANALYSIS_MODELS) $(SRAM_MODEL_FILE) $(COMMON_RTL) $(sort $(wildcard rtl/top/*.v)) \
-                  $(TILE_ROUTED_NETLIST) $(BENCH_FILES)
+# tile with its own activity. The top's own cells are not counted. The
+# netlist has no CLASSES, so the top instantiates the tiles at their
+# defaults (SCHED_TILE_DEFAULTS), as in the tile's sign-off.
+POWER_TILE_DEFINES := +define+SCHED_TILE_DEFAULTS
+POWER_TILE_SIM := $(POWER_TILE_DEFINES) $(ANALYSIS_MODELS) $(SRAM_MODEL_FILE) $(COMMON_RTL) \
+                  $(sort $(wildcard rtl/top/*.v)) $(TILE_ROUTED_NETLIST) $(BENCH_FILES)
 
 $(eval $(call content_stamp,$(POWER_TILE_DIR)/inputs.sum,\
-    $(POWER_SCENARIOS) $(POWER_SCRIPTS) $(filter-out $(ANALYSIS_MODELS),$(POWER_TILE_SIM)) $(TILE_ROUTED_SPEF),\
-    $(POWER_FROM_NS)))
+    $(POWER_SCENARIOS) $(POWER_SCRIPTS) $(filter-out $(ANALYSIS_MODELS) $(POWER_TILE_DEFINES),$(POWER_TILE_SIM)) \
+    $(TILE_ROUTED_SPEF),$(POWER_TILE_DEFINES) $(POWER_FROM_NS)))
 
 $(POWER_TILE_DIR)/runs.done: $(POWER_TILE_DIR)/inputs.sum $(ANALYSIS_MODELS)
 	$(call power_runs,$(POWER_TILE_DIR),$(POWER_TILE_SIM),sched_tb.dut,sched_tile,\

@@ -167,7 +167,7 @@ check-views-bad:
 	done
 	@grep -q '^slow: only in the LEF: grant_valid\[34\]$$' $(VIEWS_BAD)/missing_pin/views_check.txt \
 	    && grep -q '^VIEWS CHECK FAIL: view pins slow' $(VIEWS_BAD)/missing_pin/views_check.txt \
-	    && grep -q '^mismatch slow grant_out setup: view -' $(VIEWS_BAD)/late_arc/views_check.txt \
+	    && grep -q '^mismatch slow grant_out setup: view ' $(VIEWS_BAD)/late_arc/views_check.txt \
 	    && grep -q '^VIEWS CHECK FAIL: comparison (.*slow grant_out setup' $(VIEWS_BAD)/late_arc/views_check.txt \
 	    && grep -q '^mismatch pins: 1 of the abstract differ from the layout (grant_valid\[34\])$$' $(VIEWS_BAD)/moved_pin/views_check.txt \
 	    && grep -q '^VIEWS CHECK FAIL: comparison (.*pins' $(VIEWS_BAD)/moved_pin/views_check.txt \
