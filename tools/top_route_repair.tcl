@@ -26,6 +26,15 @@ extract_parasitics -for_timing -ext_model_file $rules
 source $::env(PROJECT_ROOT)/flow/common/port_reference.tcl
 report_port_reference 5_2_route
 
+# The tree's estimates can miss a long leaf wire: in T44 a status port
+# register that a leaf of its own reached from 87 um away read 94 ps after
+# the mean arrival once routed, against the port registers' bound of 47.6
+# ps. repair_clock_tree evens the routed tree out, routing and extracting
+# again, and keeps a round only where the skew and the data paths gain.
+repair_clock_tree -max_skew 40 \
+  -extract_args [list -ext_model_file $rules] \
+  -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
+
 repair_routed_timing -setup_margin 15 -hold_margin 5 -hold_args [list -hold_missed_only] \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
