@@ -181,7 +181,12 @@ T36  GDS           routed     +13.6   0         +7.0   --        0      34,206 (
 T37  GDS           routed     +15.6   0         +5.3   --        0      36,485 (57.6%)  19_release_1_2
 T38  GDS           routed     +15.7   0         +6.4   --        0      35,996 (57.7%)  19_release_1_2
 T39  GDS           routed     +24.0   0         +7.5   --        0      34,994 (57.5%)  20_release_1_2
-T40  GDS           routed     +20.5   0         +7.8   --        0      34,994 (57.5%)  20_release_1_2
+T40  GDS           routed     +20.5   0         +7.8   2,515     0      34,994 (57.5%)  20_release_1_2
+T41  GDS           routed     -59.3   -2,179.7  +5.7   --        0      34,345 (57.4%)  21_reset_mends
+T42  GDS           routed     -164.9  -8,218.4  +6.9   8,841     0      --              21_reset_mends
+T43  GDS           routed     +13.3   0         -31.5  9,645     0      33,475 (57.5%)  21_reset_mends
+T44  GDS           routed     +32.4   0         +5.4   2,876     0      36,121 (57.6%)  21_reset_mends
+T45  GDS           routed     +11.7   0         +5.4   2,876     0      36,131 (57.6%)  21_reset_mends
 ===  ============  =========  ======  ========  =====  ========  =====  ==============  ====================
 
 The figures come from these commands: placement from ``make report-top``,
@@ -229,5 +234,19 @@ failed sign-off on one tile pin's slew. T40 is T39 rebuilt from the global
 route on with the leakage recovery that leaves the held inputs' trees
 alone (trial build J). The second ``make signoff`` of record 20, from a
 clean checkout with an empty build folder, rebuilt run 20 and T40 to the
-same DEF files, and T40 is the top of release 1.2.
+same DEF files, and T40 is the top of release 1.2. Its overflow was read
+when T40 was rebuilt from commit 72797c5 in this session, to the same
+cells and slacks.
+
+T41 to T44 build the top with the mends of record 21 on tile run 20, each
+from synthesis with 8 threads. T41 gates the AXI ready outputs from the
+core domain's first reset register. T42 gates them from a copy of it that
+the tree step moves one buffer nearer the root (599.2 ps against 621.6 ps
+at that step), and T43 from the same copy moved to 458.3 ps against
+557.7 ps, with synthesis told of that offset. T44 gates them from a
+register of the AXI domain. T41's overflow was not read, and T42's cells
+were not read. T43 fails hold at the three ready outputs. T44 failed
+sign-off on one status port register's clock arrival alone. T45 is T44
+rebuilt from its global route on, with the routed clock tree evened out
+before the routed repair, and is the top of record 21's sign-off.
 
