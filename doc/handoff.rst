@@ -18,62 +18,64 @@ fixed names into ``build/handoff/LEVEL`` and writes ``SHA256SUMS`` there.
 The target named in the table is the one that writes the view before it is
 copied.
 
-The views below were built from a clean checkout of commit ff6420d by
-release 1.2's sign-off run (record 20, section 4.2), from tile run 20 and
-top run T40, with an empty build folder. The release run on that build, at
-commit 4fff5c8, gives SIGNOFF PASS at both levels (README, section 5.1).
-The tile's views equal the committed ones (``rebuilt``, 4 of 4). Release
-1.1's views came from commit d1321be (record 18, tile run 18 and T34), and
+The views below were built at commit 454c7a8 by the sign-off run of
+record 21 (section 4), from tile run 20 and top run T45, which both levels
+sign off with ``SIGNOFF PASS``. Tile run 20 and T44 had been built from an
+empty build folder at commit e32b9c0, and T45 from T44's global route. No
+release run was made on them. The tile's views equal the committed ones
+(``rebuilt``, 4 of 4) and those of release 1.2. Release
+1.2's views came from commit ff6420d (record 20, tile run 20 and T40),
+release 1.1's from commit d1321be (record 18, tile run 18 and T34), and
 release 1.0's from commit a0d0b87 (record 16, tile run 16 and T30).
 
 ================  ========================  =========================================  ==========================  ============================================
 View              Make target               Path in ``build/handoff``                  Commit and sign-off run     Leaves out
 ================  ========================  =========================================  ==========================  ============================================
-GDS, tile         ``gds-tile``              ``sched_tile/sched_tile.gds``              ff6420d, record 20          metal fill
-GDS, top          ``gds-top``               ``sched_top/sched_top.gds``                ff6420d, record 20          the SRAM's layout, which the kit lacks
+GDS, tile         ``gds-tile``              ``sched_tile/sched_tile.gds``              454c7a8, record 21          metal fill
+GDS, top          ``gds-top``               ``sched_top/sched_top.gds``                454c7a8, record 21          the SRAM's layout, which the kit lacks
                                                                                                                    (``fakeram7_64x256`` is an empty cell),
                                                                                                                    metal fill and bumps. The tiles' GDS is
                                                                                                                    merged in.
-LEF, tile         ``abstract-tile``         ``sched_tile/sched_tile.lef``              ff6420d, record 20          all but the outline, the pins (M3, M5),
+LEF, tile         ``abstract-tile``         ``sched_tile/sched_tile.lef``              454c7a8, record 21          all but the outline, the pins (M3, M5),
                                                                                                                    the M6 supply pins and an obstruction of
                                                                                                                    M1 to M6 over the whole tile, so antenna
                                                                                                                    data too
-LEF, top          ``abstract-top``          ``sched_top/sched_top.lef``                ff6420d, record 20          all but the outline, the pins (M4, M7),
+LEF, top          ``abstract-top``          ``sched_top/sched_top.lef``                454c7a8, record 21          all but the outline, the pins (M4, M7),
                                                                                                                    the M9 supply pins and an obstruction of
                                                                                                                    M1 to M9 over the whole block, so antenna
                                                                                                                    data too
-Liberty, tile     ``abstract-tile``         ``sched_tile/sched_tile_slow.lib``,        ff6420d, record 20          power (no leakage or internal power), and
+Liberty, tile     ``abstract-tile``         ``sched_tile/sched_tile_slow.lib``,        454c7a8, record 21          power (no leakage or internal power), and
                                             ``_typical.lib``, ``_fast.lib``                                        input drivers, which are left out on
                                                                                                                    purpose
-Liberty, top      ``abstract-top``          ``sched_top/sched_top_slow.lib``,          ff6420d, record 20          power, and SRAM timing other than typical,
+Liberty, top      ``abstract-top``          ``sched_top/sched_top_slow.lib``,          454c7a8, record 21          power, and SRAM timing other than typical,
                                             ``_typical.lib``, ``_fast.lib``                                        so every corner rests on its typical view.
                                                                                                                    The four constant response outputs
                                                                                                                    (``s_axi_bresp``, ``s_axi_rresp``) have no
                                                                                                                    arc, and the asynchronous resets are
                                                                                                                    modelled as setup arcs.
-Netlist, tile     ``def-tile``              ``sched_tile/sched_tile.v``                ff6420d, record 20          supply connections
-Netlist, top      ``def-top``               ``sched_top/sched_top.v``                  ff6420d, record 20          supply connections, the modules of
+Netlist, tile     ``def-tile``              ``sched_tile/sched_tile.v``                454c7a8, record 21          supply connections
+Netlist, top      ``def-top``               ``sched_top/sched_top.v``                  454c7a8, record 21          supply connections, the modules of
                                                                                                                    ``sched_tile`` (in the tile's netlist) and
                                                                                                                    of the SRAM (no model is delivered)
-SPEF, tile        ``def-tile``              ``sched_tile/sched_tile.spef``             ff6420d, record 20          every corner but one. A single extraction
+SPEF, tile        ``def-tile``              ``sched_tile/sched_tile.spef``             454c7a8, record 21          every corner but one. A single extraction
                                                                                                                    with the kit's one rule set stands for SS,
                                                                                                                    TT and FF alike.
-SPEF, top         ``def-top``               ``sched_top/sched_top.spef``               ff6420d, record 20          the tiles' parasitics (read from the tile's
+SPEF, top         ``def-top``               ``sched_top/sched_top.spef``               454c7a8, record 21          the tiles' parasitics (read from the tile's
                                                                                                                    SPEF for each ``u_tile_k``), and every
                                                                                                                    corner but one, as for the tile
-SDC, tile         constraints (copied)      ``sched_tile/sched_tile_func.sdc``,        ff6420d, record 20          the helper that it sources for the mean
+SDC, tile         constraints (copied)      ``sched_tile/sched_tile_func.sdc``,        454c7a8, record 21          the helper that it sources for the mean
                                             ``sched_tile/sched_tile_shift.sdc``                                    clock arrival, which is installed with the
                                                                                                                    sign-off command
-SDC, top          constraints (copied)      ``sched_top/sched_top_func.sdc``,          ff6420d, record 20          the same helper
+SDC, top          constraints (copied)      ``sched_top/sched_top_func.sdc``,          454c7a8, record 21          the same helper
                                             ``sched_top/sched_top_shift.sdc``
-SDC for           ``handoff``               ``LEVEL/LEVEL_func_slow.sdc``,             ff6420d, record 20          the typical corner
+SDC for           ``handoff``               ``LEVEL/LEVEL_func_slow.sdc``,             454c7a8, record 21          the typical corner
 integration,                                ``_func_fast``, ``_shift_slow``,
 tile and top                                ``_shift_fast``
-Scan chains,      ``handoff``               ``sched_tile/sched_tile_scan.def``         ff6420d, record 20          --
+Scan chains,      ``handoff``               ``sched_tile/sched_tile_scan.def``         454c7a8, record 21          --
 tile
-Scan chains, top  ``handoff``               ``sched_top/sched_top_scan.def``           ff6420d, record 20          the tiles' flops, which are in the tile's
+Scan chains, top  ``handoff``               ``sched_top/sched_top_scan.def``           454c7a8, record 21          the tiles' flops, which are in the tile's
                                                                                                                    description
-Checksums         ``handoff``               ``sched_tile/SHA256SUMS``,                 ff6420d, record 20          --
+Checksums         ``handoff``               ``sched_tile/SHA256SUMS``,                 454c7a8, record 21          --
                                             ``sched_top/SHA256SUMS``
 ================  ========================  =========================================  ==========================  ============================================
 
@@ -121,10 +123,10 @@ The views leave the gaps below, which the chip team must allow for.
 * The scan chains are described in DEF SCANCHAINS form, first flop to
   last, with each element's inversions in a comment. The top's file gives
   each tile chain as one element that refers to the tile's file.
-* ``make handoff`` ran in record 20 on tile run 20 and top run T40.
+* ``make handoff`` ran in record 21 on tile run 20 and top run T45.
   ``make check-views`` ran in the same call on the views in
   ``build/sched_top/views``, which ``make handoff`` copies, and passed: the
-  views read within 3.5 ps of the routed top without its common-path
+  views read within 4.2 ps of the routed top without its common-path
   credit in every port group. The reset inputs are listed and not
   compared, since the layout times them as asynchronous and the view
   through a setup arc. ``make check-handoff`` passed in the same call: the
